@@ -1,8 +1,7 @@
 // Modular MAC tile of the base conversion. Each advancing core cycle takes one term (residue and CRT
 // factor), reduces their product modulo the tile's prime and adds it into the accumulator. When v of the
-// coefficient arrives, CORR[v] is subtracted and the result register is loaded. A registered stall
-// freezes every core stage through the enables of its clock gates. The ring node holds the tile's
-// configuration on ring_clk.
+// coefficient arrives, CORR[v] is subtracted into the result register. A registered stall freezes every
+// core stage through its clock gates, and the ring node keeps the configuration on ring_clk.
 
 module bcu_tile (
   input  logic        clk,

@@ -1,5 +1,5 @@
 // Ring node of the tile with its configuration registers: MODULUS, MU_LO, MU_HI and the 32 CORR words.
-// A frame whose hop count is zero is taken and returned as a response; any other request passes with
+// A frame whose hop count is zero is taken and returned as a response, and any other request passes with
 // its hop count decreased. The registers have no reset, and each has its own clock gate that opens only
 // for a write that hits it, so a ring reset leaves them as they are.
 

@@ -1,0 +1,1655 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of bcu_top, driven by the reference model's vectors in tests/cases
+
+module bcu_top_tb;
+
+  localparam int NUM_TILES = 16;
+  localparam int SCAN_CHAINS = 12 + 4 * NUM_TILES;
+  localparam int RETURN_HOP = NUM_TILES + 1;
+  localparam int RING_LATENCY = NUM_TILES + 2;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_WAIT_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_WAIT_CYCLES = 6;
+
+  // 100 MHz within 0.3%, so the ring's phase drifts across the core clock
+  localparam real RING_PERIOD_NS = 9.97;
+
+  localparam int MAX_ITEMS = 512;
+  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_WRITES = 1024;
+  localparam int MAX_SEGMENTS = 16;
+  localparam int NEVER = 32'h7fff_ffff;
+
+  localparam logic [15:0] TAG_END = 16'hffff;
+  localparam logic [15:0] TAG_SEGMENT = 16'h5e00;
+  localparam logic [15:0] TAG_FIRST = 16'hd001;
+  localparam logic [15:0] TAG_DATA = 16'hd000;
+  localparam logic [7:0] TAG_CONSTANT = 8'hc0;
+
+  localparam int ADDRESS_RECIP_HI = 'h20;
+  localparam int ADDRESS_JOB = 'h40;
+  localparam int ADDRESS_STATUS = 'h41;
+  localparam int ADDRESS_MODULUS = 'h00;
+  localparam int ADDRESS_MU_HI = 'h02;
+  localparam int ADDRESS_CORR = 'h20;
+  localparam int ADDRESS_CTRL = 'h00;
+
+  typedef enum int {
+    READY_HIGH,
+    READY_LOW,
+    READY_RANDOM,
+    READY_WAIT
+  } ready_mode_t;
+
+  typedef struct packed {
+    logic         is_const;
+    logic         first;
+    logic [6:0]   address;
+    logic [255:0] data;
+  } beat_t;
+
+  typedef struct packed {
+    logic        idle;
+    logic [31:0] id;
+    logic [47:0] frame;
+  } ring_entry_t;
+
+  typedef struct packed {
+    logic [31:0] id;
+    logic [31:0] entry;
+    logic [47:0] frame;
+  } ring_sent_t;
+
+  // Ports
+
+  logic                    clk = 1'b0;
+  logic                    ring_clk = 1'b0;
+  logic                    rst_n = 1'b0;
+  logic                    ring_rst_n = 1'b0;
+  logic                    in_valid = 1'b0;
+  logic                    in_ready;
+  logic [255:0]            in_data = '0;
+  logic                    in_const = 1'b0;
+  logic [6:0]              in_addr = '0;
+  logic                    out_valid;
+  logic                    out_ready = 1'b0;
+  logic [32*NUM_TILES-1:0] out_data;
+  logic                    ring_in_valid = 1'b0;
+  logic [47:0]             ring_in_data = '0;
+  logic                    ring_out_valid;
+  logic [47:0]             ring_out_data;
+  logic [SCAN_CHAINS-1:0]  scan_out;
+
+  bcu_top dut (
+    .clk           (clk),
+    .ring_clk      (ring_clk),
+    .rst_n         (rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_const      (in_const),
+    .in_addr       (in_addr),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ({SCAN_CHAINS{1'b0}}),
+    .scan_out      (scan_out)
+  );
+
+  // Clocks
+
+  real clk_period_ns = 1.0;
+  int  seed = 1;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.0;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : ring_clock
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed))
+      phase_seed = 1;
+    #(0.37 + 0.731 * (phase_seed % 13));
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Random numbers
+
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // Verdict
+
+  int    errors = 0;
+  string first_error = "";
+  int    cycle = 0;
+  int    ring_cycle = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    $display("BENCH FAIL: %s (core cycle %0d, ring cycle %0d, %0t)", message, cycle, ring_cycle, $realtime);
+    $error("%s", message);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition)
+      fail(message);
+  endtask
+
+  task automatic note(input string message);
+    $display("note: %s (core cycle %0d)", message, cycle);
+  endtask
+
+  // Case vectors
+
+  logic [271:0] stream_memory [MAX_ITEMS];
+  logic [511:0] expect_memory [MAX_BLOCKS * 16];
+  logic [47:0]  ring_memory [MAX_WRITES];
+
+  string case_name = "";
+  beat_t case_items [MAX_ITEMS];
+  int    case_item_block [MAX_ITEMS];
+  int    case_item_count = 0;
+  int    case_segment_start [MAX_SEGMENTS + 1];
+  int    case_segment_count = 0;
+  int    case_block_start [MAX_BLOCKS];
+  int    case_block_end [MAX_BLOCKS];
+  int    case_block_count = 0;
+  int    case_limbs = 1;
+
+  // Core side state
+
+  beat_t        source_queue [$];
+  logic [511:0] block_expect_queue [$];
+  string        block_label_queue [$];
+  logic [511:0] expect_queue [$];
+  string        expect_label_queue [$];
+
+  bit          source_presenting = 1'b0;
+  bit          source_flush_request = 1'b0;
+  int          source_stop_at = NEVER;
+  int          source_gap_percent = 0;
+  ready_mode_t sink_mode = READY_HIGH;
+  int          sink_low_percent = 50;
+  int          sink_low_cycles = 0;
+
+  int accepted_beats = 0;
+  int constants_accepted = 0;
+  int blocks_started = 0;
+  int blocks_completed = 0;
+  int in_block_beats = 0;
+  int last_accept_cycle = -1;
+  int out_beats = 0;
+  int first_out_cycle = -1;
+  int last_out_cycle = -1;
+  int core_release_cycle = -1000;
+
+  bit           port_checks = 1'b0;
+  bit           hold_pending = 1'b0;
+  logic [511:0] held_data = '0;
+
+  // Ring side state
+
+  ring_entry_t ring_tx_queue [$];
+  ring_sent_t  ring_outstanding [$];
+  logic [47:0] ring_response [int];
+  realtime     ring_entry_time [int];
+  logic [31:0] shadow [int];
+  int          ring_next_id = 0;
+  int          ring_release_cycle = -1000;
+  int          ring_dropped = 0;
+  bit          ring_port_checks = 1'b0;
+
+  // Input source, output sink and scoreboard
+
+  task automatic drive_idle_input();
+    in_valid <= 1'b0;
+    in_const <= next_random() % 2 == 1;
+    in_addr <= 7'(next_random());
+    in_data <= {8{next_random()}};
+  endtask
+
+  task automatic report_mismatch(input string label, input logic [511:0] expected, input logic [511:0] seen);
+    string tiles = "";
+    for (int i = 0; i < NUM_TILES; i++)
+      if (expected[32*i +: 32] !== seen[32*i +: 32])
+        tiles = {tiles, $sformatf(" tile %0d expected %08h seen %08h;", i, expected[32*i +: 32], seen[32*i +: 32])};
+    fail($sformatf("%s:%s", label, tiles));
+  endtask
+
+  always @(posedge clk) begin : core_process
+    beat_t        beat;
+    logic [511:0] expected;
+    string        label;
+    bit           accepted;
+    bit           taken;
+
+    cycle++;
+
+    // Ports in reset
+    if (port_checks && !rst_n) begin
+      if (in_ready)
+        fail("in_ready is 1 during the core reset");
+      if (out_valid)
+        fail("out_valid is 1 during the core reset");
+    end
+
+    // Input handshake
+    accepted = in_valid && in_ready;
+    if (accepted) begin
+      if (source_queue.size() == 0) begin
+        fail("a beat was accepted with none presented");
+      end else begin
+        beat = source_queue.pop_front();
+        accepted_beats++;
+        last_accept_cycle = cycle;
+        if (beat.is_const) begin
+          constants_accepted++;
+        end else begin
+          if (beat.first) begin
+            blocks_started++;
+            for (int c = 0; c < 16; c++) begin
+              expect_queue.push_back(block_expect_queue.pop_front());
+              expect_label_queue.push_back(block_label_queue.pop_front());
+            end
+          end
+          in_block_beats++;
+          if (in_block_beats == 2 * case_limbs) begin
+            in_block_beats = 0;
+            blocks_completed++;
+          end
+        end
+      end
+    end
+
+    // Output handshake and comparison
+    taken = out_valid && out_ready;
+    if (taken) begin
+      if (expect_queue.size() == 0) begin
+        fail($sformatf("output beat %h with none expected", out_data));
+      end else begin
+        expected = expect_queue.pop_front();
+        label = expect_label_queue.pop_front();
+        if (out_data !== expected)
+          report_mismatch(label, expected, out_data);
+      end
+      out_beats++;
+      if (first_out_cycle < 0)
+        first_out_cycle = cycle;
+      last_out_cycle = cycle;
+    end
+
+    // Output beat held until taken
+    if (port_checks && hold_pending && rst_n) begin
+      if (!out_valid)
+        fail("out_valid fell before its beat was taken");
+      else if (out_data !== held_data)
+        fail("out_data changed before its beat was taken");
+    end
+    hold_pending = out_valid && !out_ready && rst_n;
+    held_data = out_data;
+
+    // Next input beat
+    if (source_flush_request) begin
+      source_queue.delete();
+      block_expect_queue.delete();
+      block_label_queue.delete();
+      source_presenting = 1'b0;
+      source_flush_request = 1'b0;
+      in_block_beats = 0;
+      drive_idle_input();
+    end else if (!source_presenting || accepted) begin
+      source_presenting = 1'b0;
+      if (source_queue.size() != 0 && accepted_beats < source_stop_at && random_below(100) >= source_gap_percent) begin
+        beat = source_queue[0];
+        in_valid <= 1'b1;
+        in_const <= beat.is_const;
+        in_addr <= beat.is_const ? beat.address : 7'(next_random());
+        in_data <= beat.data;
+        source_presenting = 1'b1;
+      end else begin
+        drive_idle_input();
+      end
+    end
+
+    // Next out_ready
+    if (sink_low_cycles > 0) begin
+      out_ready <= 1'b0;
+      sink_low_cycles--;
+    end else begin
+      case (sink_mode)
+        READY_HIGH: out_ready <= 1'b1;
+        READY_LOW: out_ready <= 1'b0;
+        READY_RANDOM: out_ready <= random_below(100) >= sink_low_percent;
+        default: out_ready <= out_valid && !taken;
+      endcase
+    end
+  end
+
+  // Ring driver and monitor
+
+  task automatic drive_idle_ring();
+    logic [31:0] upper = next_random();
+    ring_in_valid <= 1'b0;
+    ring_in_data <= {upper[15:0], next_random()};
+  endtask
+
+  task automatic check_response(input ring_sent_t sent, input logic [47:0] response);
+    logic [47:0] frame = sent.frame;
+    string       what = $sformatf("frame %012h", frame);
+    if (ring_cycle - int'(sent.entry) != RING_LATENCY)
+      fail($sformatf("%s left the ring after %0d ring cycles, not %0d", what, ring_cycle - int'(sent.entry), RING_LATENCY));
+    if (!response[46])
+      fail($sformatf("%s returned %012h without the response bit", what, response));
+    if (response[47] !== frame[47] || response[39:32] !== frame[39:32])
+      fail($sformatf("%s returned %012h with another kind or address", what, response));
+    if (int'(frame[44:40]) <= RETURN_HOP && !response[45] && response[44:40] !== 5'd0)
+      fail($sformatf("%s returned %012h with a hop count left", what, response));
+    if (int'(frame[44:40]) > RETURN_HOP && !response[45])
+      fail($sformatf("%s past the return node returned %012h without the error bit", what, response));
+    if (frame[47] && response[31:0] !== frame[31:0])
+      fail($sformatf("write %s returned %012h with other data", what, response));
+  endtask
+
+  always @(posedge ring_clk) begin : ring_process
+    ring_sent_t  sent;
+    ring_entry_t entry;
+
+    ring_cycle++;
+
+    // Returning frames
+    if (ring_out_valid) begin
+      if (ring_port_checks && !ring_rst_n) begin
+        fail("ring_out_valid is 1 during the ring reset");
+      end else if (ring_outstanding.size() == 0) begin
+        if (ring_port_checks)
+          fail($sformatf("frame %012h left the ring with none outstanding", ring_out_data));
+      end else begin
+        sent = ring_outstanding.pop_front();
+        check_response(sent, ring_out_data);
+        ring_response[int'(sent.id)] = ring_out_data;
+      end
+    end
+
+    // Next frame
+    if (ring_tx_queue.size() != 0) begin
+      entry = ring_tx_queue.pop_front();
+      if (entry.idle) begin
+        drive_idle_ring();
+      end else begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= entry.frame;
+        ring_entry_time[int'(entry.id)] = $realtime + RING_PERIOD_NS;
+
+        // Frames that enter during the ring reset or its wait are dropped
+        if (!ring_rst_n || ring_cycle + 1 <= ring_release_cycle + RING_WAIT_CYCLES)
+          ring_dropped++;
+        else
+          ring_outstanding.push_back('{entry.id, ring_cycle + 1, entry.frame});
+      end
+    end else begin
+      drive_idle_ring();
+    end
+  end
+
+  // Vector files
+
+  task automatic load_case(input string name);
+    int   block;
+    int   data_beats;
+    logic [15:0] tag;
+    beat_t item;
+
+    check(source_queue.size() == 0, $sformatf("case %s loaded with beats still queued", name));
+    for (int i = 0; i < MAX_ITEMS; i++)
+      stream_memory[i] = {TAG_END, 256'h0};
+    for (int i = 0; i < MAX_BLOCKS * 16; i++)
+      expect_memory[i] = '1;
+    $readmemh($sformatf("tests/cases/%s_in.hex", name), stream_memory);
+    $readmemh($sformatf("tests/cases/%s_out.hex", name), expect_memory);
+
+    case_name = name;
+    case_item_count = 0;
+    case_segment_count = 0;
+    case_block_count = 0;
+    block = -1;
+    for (int i = 0; i < MAX_ITEMS; i++) begin
+      tag = stream_memory[i][271:256];
+      if (tag == TAG_END)
+        break;
+      if (tag == TAG_SEGMENT) begin
+        case_segment_start[case_segment_count] = case_item_count;
+        case_segment_count++;
+        continue;
+      end
+      item = '0;
+      item.data = stream_memory[i][255:0];
+      if (tag[15:8] == TAG_CONSTANT) begin
+        item.is_const = 1'b1;
+        item.address = tag[6:0];
+      end else if (tag == TAG_FIRST) begin
+        item.first = 1'b1;
+        block = case_block_count;
+        case_block_start[block] = case_item_count;
+        case_block_count++;
+      end else if (tag != TAG_DATA) begin
+        fail($sformatf("case %s has an unknown tag %h", name, tag));
+      end
+      case_item_block[case_item_count] = item.is_const ? -1 : block;
+      case_items[case_item_count] = item;
+      case_item_count++;
+    end
+    case_segment_start[case_segment_count] = case_item_count;
+
+    // L from the first block, then where each block ends
+    data_beats = 0;
+    for (int i = case_block_start[0]; i < case_item_count; i++) begin
+      if (!case_items[i].is_const) begin
+        if (case_items[i].first && i != case_block_start[0])
+          break;
+        data_beats++;
+      end
+    end
+    case_limbs = data_beats / 2;
+    for (int b = 0; b < case_block_count; b++) begin
+      data_beats = 0;
+      for (int i = case_block_start[b]; i < case_item_count; i++) begin
+        if (!case_items[i].is_const)
+          data_beats++;
+        if (data_beats == 2 * case_limbs) begin
+          case_block_end[b] = i + 1;
+          break;
+        end
+      end
+      for (int c = 0; c < 16; c++)
+        check(expect_memory[16 * b + c] !== '1, $sformatf("case %s lacks the output of block %0d", name, b));
+    end
+    check(case_block_count > 0 && case_limbs >= 1 && case_limbs <= 32, $sformatf("case %s has no usable block", name));
+  endtask
+
+  task automatic push_items(input int first, input int last);
+    int block;
+    for (int i = first; i < last; i++) begin
+      source_queue.push_back(case_items[i]);
+      if (!case_items[i].is_const && case_items[i].first) begin
+        block = case_item_block[i];
+        for (int c = 0; c < 16; c++) begin
+          block_expect_queue.push_back(expect_memory[16 * block + c]);
+          block_label_queue.push_back($sformatf("case %s block %0d coefficient %0d", case_name, block, c));
+        end
+      end
+    end
+  endtask
+
+  task automatic push_segment(input int segment);
+    push_items(case_segment_start[segment], case_segment_start[segment + 1]);
+  endtask
+
+  task automatic push_block(input int block);
+    push_items(case_block_start[block], case_block_end[block]);
+  endtask
+
+  task automatic push_case();
+    push_items(0, case_item_count);
+  endtask
+
+  task automatic flush_source();
+    source_flush_request = 1'b1;
+    while (source_flush_request)
+      @(posedge clk);
+  endtask
+
+  // Core side waits
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_outputs(input int limit);
+    int waited = 0;
+    while (source_queue.size() != 0 || block_expect_queue.size() != 0 || expect_queue.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no progress: %0d beats queued, %0d output beats expected after %0d cycles",
+                       source_queue.size(), expect_queue.size() + block_expect_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted_results(input int limit);
+    int waited = 0;
+    while (expect_queue.size() != 0 || in_block_beats != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("accepted blocks not completed after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_source_empty(input int limit);
+    int waited = 0;
+    while (source_queue.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d input beats still refused after %0d cycles", source_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_completed(input int count, input int limit);
+    int waited = 0;
+    while (blocks_completed < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d blocks accepted after %0d cycles", blocks_completed, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_mid_block(input int beats, input int limit);
+    int waited = 0;
+    while (in_block_beats < beats) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no block half filled within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_no_acceptance(input int count, input string what);
+    int previous = accepted_beats;
+    wait_cycles(count);
+    check(accepted_beats == previous, $sformatf("%s: a beat was accepted", what));
+  endtask
+
+  // Ring access
+
+  function automatic int register_key(input int hop, input int address);
+    return hop * 256 + address;
+  endfunction
+
+  function automatic logic [31:0] register_mask(input int hop, input int address);
+    if (hop == 0 && address >= ADDRESS_RECIP_HI && address < ADDRESS_RECIP_HI + 32)
+      return 32'h3;
+    if (hop == 0 && address == ADDRESS_JOB)
+      return 32'h11f;
+    if (hop != 0 && address == ADDRESS_MU_HI)
+      return 32'h3;
+    return 32'hffff_ffff;
+  endfunction
+
+  task automatic ring_issue(input logic write, input int hop, input int address, input logic [31:0] data, output int id);
+    id = ring_next_id;
+    ring_next_id++;
+    ring_tx_queue.push_back('{1'b0, 32'(id), {write, 1'b0, 1'b0, 5'(hop), 8'(address), data}});
+  endtask
+
+  task automatic ring_idle(input int count);
+    repeat (count) ring_tx_queue.push_back('{1'b1, 32'd0, 48'd0});
+  endtask
+
+  task automatic ring_result(input int id, output logic [47:0] response);
+    int waited = 0;
+    while (!ring_response.exists(id)) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > MAX_WRITES + 4 * RING_LATENCY) begin
+        fail($sformatf("ring frame %0d never returned", id));
+        response = '0;
+        return;
+      end
+    end
+    response = ring_response[id];
+    ring_response.delete(id);
+  endtask
+
+  task automatic shadow_store(input int hop, input int address, input logic [31:0] data);
+    if (hop <= NUM_TILES && !(hop == 0 && address == ADDRESS_STATUS))
+      shadow[register_key(hop, address)] = data & register_mask(hop, address);
+  endtask
+
+  task automatic ring_write(input int hop, input int address, input logic [31:0] data, output bit refused);
+    int          id;
+    logic [47:0] response;
+    ring_issue(1'b1, hop, address, data, id);
+    ring_result(id, response);
+    refused = response[45];
+    if (!refused)
+      shadow_store(hop, address, data);
+  endtask
+
+  task automatic ring_read(input int hop, input int address, output logic [31:0] data, output bit error);
+    int          id;
+    logic [47:0] response;
+    ring_issue(1'b0, hop, address, 32'(next_random()), id);
+    ring_result(id, response);
+    data = response[31:0];
+    error = response[45];
+  endtask
+
+  task automatic expect_write(input int hop, input int address, input logic [31:0] data, input bit refusal,
+                              input string what);
+    bit refused;
+    ring_write(hop, address, data, refused);
+    check(refused == refusal, $sformatf("%s: write to hop %0d address %02h %s", what, hop, address,
+                                        refused ? "refused" : "accepted"));
+  endtask
+
+  task automatic expect_register(input int hop, input int address, input string what);
+    logic [31:0] data;
+    bit          error;
+    ring_read(hop, address, data, error);
+    check(!error, $sformatf("%s: read of hop %0d address %02h returned an error", what, hop, address));
+    check(data === shadow[register_key(hop, address)],
+          $sformatf("%s: hop %0d address %02h reads %08h, expected %08h", what, hop, address, data,
+                    shadow[register_key(hop, address)]));
+  endtask
+
+  task automatic expect_unknown(input logic write, input int hop, input int address);
+    int          id;
+    logic [47:0] response;
+    ring_issue(write, hop, address, 32'h5a5a_0f0f, id);
+    ring_result(id, response);
+    check(response[45], $sformatf("%s of hop %0d address %02h returned no error", write ? "write" : "read", hop, address));
+  endtask
+
+  task automatic load_ring_file(input string name, output int count);
+    for (int i = 0; i < MAX_WRITES; i++)
+      ring_memory[i] = '1;
+    $readmemh($sformatf("tests/cases/%s_ring.hex", name), ring_memory);
+    count = 0;
+    while (count < MAX_WRITES && ring_memory[count] !== '1)
+      count++;
+    check(count > 0, $sformatf("configuration %s is empty", name));
+  endtask
+
+  // Writes only the registers whose value differs from what was last written
+  task automatic send_config(input string name);
+    int          count;
+    int          ids [$];
+    int          keys [$];
+    int          hop;
+    int          address;
+    logic [31:0] data;
+    logic [47:0] response;
+    load_ring_file(name, count);
+    for (int i = 0; i < count; i++) begin
+      int id;
+      hop = int'(ring_memory[i][44:40]);
+      address = int'(ring_memory[i][39:32]);
+      data = ring_memory[i][31:0];
+      if (!shadow.exists(register_key(hop, address)) || shadow[register_key(hop, address)] !== (data & register_mask(hop, address))) begin
+        ring_issue(1'b1, hop, address, data, id);
+        ids.push_back(id);
+        keys.push_back(i);
+      end
+    end
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      hop = int'(ring_memory[keys[n]][44:40]);
+      address = int'(ring_memory[keys[n]][39:32]);
+      if (response[45])
+        fail($sformatf("configuration %s: write to hop %0d address %02h refused", name, hop, address));
+      else
+        shadow_store(hop, address, ring_memory[keys[n]][31:0]);
+    end
+    note($sformatf("configuration %s: %0d writes", name, ids.size()));
+  endtask
+
+  task automatic read_back_config(input string name, input int step);
+    int          count;
+    int          ids [$];
+    int          keys [$];
+    int          hop;
+    int          address;
+    logic [47:0] response;
+    load_ring_file(name, count);
+    for (int i = 0; i < count; i += step) begin
+      int id;
+      ring_issue(1'b0, int'(ring_memory[i][44:40]), int'(ring_memory[i][39:32]), 32'(next_random()), id);
+      ids.push_back(id);
+      keys.push_back(i);
+    end
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      hop = int'(ring_memory[keys[n]][44:40]);
+      address = int'(ring_memory[keys[n]][39:32]);
+      check(!response[45] && response[31:0] === shadow[register_key(hop, address)],
+            $sformatf("read back of hop %0d address %02h gave %012h, expected %08h", hop, address, response,
+                      shadow[register_key(hop, address)]));
+    end
+  endtask
+
+  // Run and acknowledge
+
+  task automatic write_run(input bit value, output bit refused);
+    ring_write(RETURN_HOP, ADDRESS_CTRL, 32'(value), refused);
+  endtask
+
+  task automatic read_status(output bit ack, output bit const_error);
+    logic [31:0] data;
+    bit          error;
+    ring_read(0, ADDRESS_STATUS, data, error);
+    check(!error, "STATUS read returned an error");
+    check(data[31:2] == 0, $sformatf("STATUS reads %08h", data));
+    ack = data[0];
+    const_error = data[1];
+  endtask
+
+  task automatic read_ctrl(output bit run, output bit ack);
+    logic [31:0] data;
+    bit          error;
+    ring_read(RETURN_HOP, ADDRESS_CTRL, data, error);
+    check(!error, "CTRL read returned an error");
+    check(data[31:2] == 0, $sformatf("CTRL reads %08h", data));
+    run = data[0];
+    ack = data[1];
+  endtask
+
+  task automatic wait_ack(input bit value, input int polls);
+    bit ack;
+    bit const_error;
+    for (int n = 0; n < polls; n++) begin
+      read_status(ack, const_error);
+      if (ack == value)
+        return;
+    end
+    fail($sformatf("the acknowledge did not reach %0d", value));
+  endtask
+
+  // CTRL.run is refused while it differs from the acknowledge, so retry
+  task automatic request_run(input bit value);
+    bit refused = 1'b1;
+    for (int attempt = 0; attempt < 40 && refused; attempt++) begin
+      write_run(value, refused);
+      if (refused)
+        repeat (3) @(posedge ring_clk);
+    end
+    check(!refused, $sformatf("CTRL.run = %0d stayed refused", value));
+  endtask
+
+  task automatic set_run(input bit value);
+    request_run(value);
+    wait_ack(value, 200);
+  endtask
+
+  task automatic expect_const_error(input bit value, input string what);
+    bit ack;
+    bit const_error;
+    read_status(ack, const_error);
+    check(const_error == value, $sformatf("%s: STATUS.const_error is %0d", what, const_error));
+  endtask
+
+  // Resets
+
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 1'b0;
+
+    // Blocks in flight are dropped
+    expect_queue.delete();
+    expect_label_queue.delete();
+    in_block_beats = 0;
+    hold_pending = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic core_reset();
+    core_reset_assert();
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    core_reset_release();
+  endtask
+
+  task automatic wait_core_wait();
+    while (cycle < core_release_cycle + CORE_WAIT_CYCLES)
+      @(posedge clk);
+  endtask
+
+  task automatic ring_reset_assert();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+
+    // Frames on the ring are lost
+    ring_outstanding.delete();
+  endtask
+
+  task automatic ring_reset_release();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+  endtask
+
+  task automatic ring_reset();
+    ring_reset_assert();
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    ring_reset_release();
+  endtask
+
+  task automatic wait_ring_wait();
+    while (ring_cycle < ring_release_cycle + RING_WAIT_CYCLES)
+      @(posedge ring_clk);
+  endtask
+
+  // A beat presented so that the first edge after the core reset's wait samples it
+  task automatic beat_after_core_wait(input int item);
+    check(source_queue.size() == 0 && !source_presenting, "source busy at the end of the core reset");
+    source_gap_percent = 0;
+    while (cycle < core_release_cycle + CORE_WAIT_CYCLES - 1)
+      @(negedge clk);
+    push_items(item, item + 1);
+    wait_source_empty(200);
+    check(last_accept_cycle == core_release_cycle + CORE_WAIT_CYCLES + 1,
+          $sformatf("the beat after the core reset was accepted %0d cycles after the release, not %0d",
+                    last_accept_cycle - core_release_cycle, CORE_WAIT_CYCLES + 1));
+  endtask
+
+  // A frame that enters at the first ring edge after the ring reset's wait
+  task automatic read_after_ring_wait(input int hop, input int address, input string what);
+    int          id;
+    logic [47:0] response;
+    while (ring_cycle < ring_release_cycle + RING_WAIT_CYCLES - 1)
+      @(negedge ring_clk);
+    check(ring_tx_queue.size() == 0, "ring frames still queued at the end of the ring reset");
+    ring_issue(1'b0, hop, address, 32'(next_random()), id);
+    ring_result(id, response);
+    check(!response[45] && response[31:0] === shadow[register_key(hop, address)],
+          $sformatf("%s: first read after the ring reset gave %012h, expected %08h", what, response,
+                    shadow[register_key(hop, address)]));
+  endtask
+
+  // Reads sent during a ring reset and its wait, one each ring cycle; none may return
+  task automatic reads_during_ring_reset();
+    int id;
+    while (ring_rst_n == 1'b1)
+      @(posedge ring_clk);
+    while (ring_rst_n == 1'b0 || ring_cycle < ring_release_cycle + RING_WAIT_CYCLES - 2) begin
+      @(negedge ring_clk);
+      ring_issue(1'b0, NUM_TILES, ADDRESS_CORR + 2, 32'(next_random()), id);
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES + 1) @(posedge ring_clk);
+    while (cycle < CORE_RESET_CYCLES + 4)
+      @(posedge clk);
+    port_checks = 1'b1;
+    ring_port_checks = 1'b1;
+    fork
+      core_reset_release();
+      ring_reset_release();
+    join
+    wait_core_wait();
+    wait_ring_wait();
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Tests
+
+  task automatic start_case(input string config_name, input string name, input int segment);
+    send_config(config_name);
+    load_case(name);
+    push_segment(segment);
+    wait_source_empty(2000);
+    set_run(1'b1);
+  endtask
+
+  task automatic run_whole_case(input string config_name, input string name);
+    send_config(config_name);
+    load_case(name);
+    push_case();
+    set_run(1'b1);
+    wait_outputs(40000);
+    set_run(1'b0);
+    note($sformatf("case %s checked", name));
+  endtask
+
+  task automatic test_workload();
+    real figure;
+    int  span;
+    power_up();
+    start_case("l32_up", "workload", 0);
+    sink_mode = READY_HIGH;
+    source_gap_percent = 0;
+    out_beats = 0;
+    first_out_cycle = -1;
+    push_segment(1);
+    wait_outputs(20000);
+    span = last_out_cycle - first_out_cycle + case_limbs;
+    figure = real'(out_beats * case_limbs) / real'(span);
+    $display("FIGURE residues_per_cycle %0.4f", figure);
+    check(out_beats * case_limbs == span,
+          $sformatf("%0d beats at L = %0d took %0d cycles, short of one residue per cycle", out_beats, case_limbs, span));
+    set_run(1'b0);
+  endtask
+
+  task automatic test_arithmetic();
+    power_up();
+    run_whole_case("l2", "neighbours_l2");
+    run_whole_case("l3", "neighbours_l3");
+    run_whole_case("l4", "extremes");
+    run_whole_case("l1", "single");
+
+    // ModUp and ModDown sets resident together
+    send_config("l32_up");
+    load_case("workload");
+    push_segment(0);
+    wait_source_empty(2000);
+    load_case("vmax");
+    push_case();
+    set_run(1'b1);
+    wait_outputs(10000);
+    set_run(1'b0);
+    run_whole_case("l32_down", "moddown");
+  endtask
+
+  // Stalls at every phase of a block at L = 1, with the next block or a constant beat waiting
+  task automatic stall_sweep(input bit constants);
+    int base;
+    for (int offset = 0; offset < 40; offset++) begin
+      base = blocks_completed;
+      if (!constants) begin
+        push_segment(1);
+        push_segment(1);
+        wait_completed(base + 2, 2000);
+        wait_cycles(10 + offset);
+      end else begin
+        push_segment(offset % 2 == 0 ? 1 : 3);
+        push_segment(offset % 2 == 0 ? 2 : 4);
+        wait_completed(base + 4, 2000);
+        wait_cycles(15 + offset);
+      end
+      sink_low_cycles = 1 + (offset + seed) % 3;
+      wait_outputs(4000);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    power_up();
+    start_case("l1", "single", 0);
+
+    // Held
+    sink_mode = READY_LOW;
+    push_segment(1);
+    wait_cycles(100);
+    expect_no_acceptance(200, "full banks behind a held output");
+    sink_mode = READY_HIGH;
+    wait_outputs(2000);
+    note("held output at L = 1 checked");
+
+    // Toggling
+    sink_mode = READY_RANDOM;
+    sink_low_percent = 50;
+    source_gap_percent = 30;
+    push_segment(1);
+    push_segment(1);
+    wait_outputs(4000);
+    sink_low_percent = 85;
+    push_segment(1);
+    wait_outputs(8000);
+    source_gap_percent = 0;
+    note("toggling output at L = 1 checked");
+
+    // Consumer that waits for out_valid
+    sink_mode = READY_WAIT;
+    push_segment(1);
+    push_segment(1);
+    wait_outputs(4000);
+    note("waiting consumer at L = 1 checked");
+
+    // Stalls on the last read of a block
+    sink_mode = READY_HIGH;
+    stall_sweep(1'b0);
+    note("stalls with a data beat waiting checked");
+    stall_sweep(1'b1);
+    note("stalls with a constant beat waiting checked");
+    set_run(1'b0);
+  endtask
+
+  task automatic test_backpressure_long();
+    int started;
+    power_up();
+    start_case("l32_up", "workload", 0);
+
+    // Held
+    sink_mode = READY_LOW;
+    push_block(0);
+    push_block(1);
+    push_block(2);
+    wait_cycles(300);
+    started = blocks_started;
+    expect_no_acceptance(400, "full banks behind a held output at L = 32");
+    check(blocks_started == started && started < 3, "a block was accepted while both banks were occupied");
+    sink_mode = READY_HIGH;
+    wait_outputs(6000);
+    note("held output at L = 32 checked");
+
+    // Toggling
+    sink_mode = READY_RANDOM;
+    sink_low_percent = 40;
+    source_gap_percent = 20;
+    push_block(3);
+    push_block(0);
+    wait_outputs(6000);
+    source_gap_percent = 0;
+    note("toggling output at L = 32 checked");
+
+    // Consumer that waits for out_valid
+    sink_mode = READY_WAIT;
+    push_block(1);
+    push_block(2);
+    wait_outputs(6000);
+    note("waiting consumer at L = 32 checked");
+    sink_mode = READY_HIGH;
+    set_run(1'b0);
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] original;
+    bit          refused;
+    bit          run;
+    bit          ack;
+    int          id;
+    int          ids [$];
+    logic [47:0] response;
+
+    power_up();
+    send_config("l2");
+    read_back_config("l2", 1);
+    note("configuration read back");
+
+    // Unused bits read 0
+    expect_write(0, ADDRESS_RECIP_HI + 5, 32'hffff_ffff, 1'b0, "RECIP_HI");
+    expect_register(0, ADDRESS_RECIP_HI + 5, "RECIP_HI");
+    expect_write(4, ADDRESS_MU_HI, 32'hffff_fffc, 1'b0, "MU_HI");
+    expect_register(4, ADDRESS_MU_HI, "MU_HI");
+    expect_write(0, ADDRESS_JOB, 32'hffff_ffff, 1'b0, "JOB");
+    expect_register(0, ADDRESS_JOB, "JOB");
+    send_config("l2");
+    read_ctrl(run, ack);
+    check(!run && !ack, "CTRL does not read 0 while stopped");
+
+    // Unknown addresses and hops
+    expect_unknown(1'b0, 0, 'h42);
+    expect_unknown(1'b0, 0, 'h80);
+    expect_unknown(1'b0, 5, 'h03);
+    expect_unknown(1'b0, 5, 'h40);
+    expect_unknown(1'b0, RETURN_HOP, 'h01);
+    expect_unknown(1'b0, RETURN_HOP + 3, 'h00);
+    expect_unknown(1'b1, 5, 'h10);
+    expect_unknown(1'b1, 0, 'h60);
+    expect_register(5, ADDRESS_MODULUS, "after unknown writes");
+    expect_register(0, ADDRESS_RECIP_HI, "after unknown writes");
+
+    // A far tile's table write and CTRL.run in consecutive ring cycles
+    load_case("neighbours_l2");
+    push_segment(0);
+    wait_source_empty(200);
+    original = shadow[register_key(NUM_TILES, ADDRESS_CORR + 1)];
+    expect_write(NUM_TILES, ADDRESS_CORR + 1, original ^ 32'h0000_0100, 1'b0, "CORR while stopped");
+    push_block(0);
+    expect_no_acceptance(60, "data beat while stopped");
+    ring_issue(1'b1, NUM_TILES, ADDRESS_CORR + 1, original, id);
+    ids.push_back(id);
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
+    ids.push_back(id);
+    ring_result(ids[0], response);
+    check(!response[45], "table write ahead of CTRL.run refused");
+    shadow_store(NUM_TILES, ADDRESS_CORR + 1, original);
+    ring_result(ids[1], response);
+    check(!response[45], "CTRL.run behind a table write refused");
+    wait_outputs(2000);
+    wait_ack(1'b1, 20);
+    note("table write followed by CTRL.run checked");
+
+    // Writes refused while running, reads allowed
+    read_ctrl(run, ack);
+    check(run && ack, "CTRL does not read run and acknowledge while running");
+    sink_mode = READY_LOW;
+    push_block(1);
+    wait_completed(2, 200);
+    expect_write(7, ADDRESS_MODULUS, 32'h4000_0001, 1'b1, "MODULUS while running");
+    expect_write(0, 3, 32'h1234_5678, 1'b1, "RECIP_LO while running");
+    expect_write(0, ADDRESS_JOB, 32'h0000_0105, 1'b1, "JOB while running");
+    expect_write(1, ADDRESS_CORR, 32'h0000_0001, 1'b1, "CORR while running");
+    expect_register(7, ADDRESS_MODULUS, "after refused writes");
+    expect_register(0, 3, "after refused writes");
+    expect_register(0, ADDRESS_JOB, "after refused writes");
+    expect_register(1, ADDRESS_CORR, "after refused writes");
+    sink_mode = READY_HIGH;
+    wait_outputs(2000);
+
+    // Writes refused while the core drains after run falls
+    sink_mode = READY_LOW;
+    push_block(0);
+    wait_completed(3, 200);
+    write_run(1'b0, refused);
+    check(!refused, "CTRL.run = 0 refused while running");
+    wait_cycles(200);
+    read_ctrl(run, ack);
+    check(!run && ack, "the acknowledge fell with a block still held");
+    expect_write(0, ADDRESS_JOB, 32'h0000_0001, 1'b1, "JOB while draining");
+    sink_mode = READY_HIGH;
+    wait_outputs(2000);
+    wait_ack(1'b0, 20);
+    expect_write(0, ADDRESS_JOB, 32'h0000_0001, 1'b0, "JOB once stopped");
+    note("refused writes checked");
+
+    // A configuration write behind CTRL.run = 1 is refused
+    ids.delete();
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
+    ids.push_back(id);
+    ring_issue(1'b1, NUM_TILES, ADDRESS_CORR + 1, original ^ 32'h0000_0100, id);
+    ids.push_back(id);
+    ring_idle(8);
+    ring_issue(1'b1, 0, ADDRESS_JOB, 32'h0000_0101, id);
+    ids.push_back(id);
+    ring_result(ids[0], response);
+    check(!response[45], "CTRL.run = 1 refused while stopped");
+    ring_result(ids[1], response);
+    check(response[45], "a table write right behind CTRL.run = 1 was accepted");
+    ring_result(ids[2], response);
+    check(response[45], "a JOB write behind CTRL.run = 1 was accepted");
+    expect_register(NUM_TILES, ADDRESS_CORR + 1, "after a write behind CTRL.run");
+    expect_register(0, ADDRESS_JOB, "after a write behind CTRL.run");
+    wait_ack(1'b1, 20);
+
+    // CTRL.run is refused while it differs from the acknowledge
+    set_run(1'b0);
+    ids.delete();
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
+    ids.push_back(id);
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd0, id);
+    ids.push_back(id);
+    ring_result(ids[0], response);
+    check(!response[45], "CTRL.run = 1 refused while stopped");
+    ring_result(ids[1], response);
+    check(response[45], "CTRL.run = 0 accepted before the acknowledge rose");
+    read_ctrl(run, ack);
+    check(run, "run fell after a refused CTRL write");
+    wait_ack(1'b1, 20);
+
+    // A write behind a CTRL frame that changes nothing, and once it has returned
+    set_run(1'b0);
+    ids.delete();
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd0, id);
+    ids.push_back(id);
+    ring_idle(4);
+    ring_issue(1'b1, 0, ADDRESS_JOB, 32'h0000_0101, id);
+    ids.push_back(id);
+    ring_idle(RING_LATENCY);
+    ring_issue(1'b1, 0, ADDRESS_JOB, 32'h0000_0001, id);
+    ids.push_back(id);
+    ring_result(ids[0], response);
+    check(!response[45], "CTRL.run = 0 refused while stopped");
+    ring_result(ids[1], response);
+    check(response[45], "a JOB write behind a CTRL frame was accepted");
+    ring_result(ids[2], response);
+    check(!response[45], "a JOB write after the CTRL frame returned was refused");
+    shadow_store(0, ADDRESS_JOB, 32'h0000_0001);
+    expect_register(0, ADDRESS_JOB, "after CTRL ordering");
+    note("ring ordering checked");
+
+    // Results still match after all of it
+    set_run(1'b1);
+    push_segment(1);
+    wait_outputs(4000);
+    set_run(1'b0);
+  endtask
+
+  task automatic test_stop();
+    bit refused;
+    bit run;
+    bit ack;
+    int previous;
+
+    power_up();
+    start_case("l3", "stop", 0);
+
+    // Stop in the middle of a block
+    source_stop_at = accepted_beats + 3;
+    push_block(0);
+    wait_cycles(40);
+    check(in_block_beats == 3, "block not half filled");
+    write_run(1'b0, refused);
+    check(!refused, "CTRL.run = 0 refused while running");
+    wait_cycles(300);
+    read_ctrl(run, ack);
+    check(!run && ack, "the acknowledge fell with a block half filled");
+    expect_write(0, ADDRESS_JOB, 32'h0000_0001, 1'b1, "JOB with a block half filled");
+    expect_register(0, ADDRESS_JOB, "after the stop");
+    source_stop_at = NEVER;
+    wait_outputs(2000);
+    wait_ack(1'b0, 20);
+    push_block(1);
+    expect_no_acceptance(150, "first beat of a block after the stop");
+    flush_source();
+    note("stop in the middle of a block checked");
+
+    // L changes once stopped
+    send_config("l2");
+    load_case("neighbours_l2");
+    push_case();
+    set_run(1'b1);
+    wait_outputs(4000);
+    set_run(1'b0);
+    start_case("l3", "stop", 0);
+
+    // Stop with a full bank
+    sink_mode = READY_LOW;
+    previous = blocks_completed;
+    push_segment(1);
+    push_block(0);
+    wait_completed(previous + 2, 200);
+    wait_cycles(150);
+    check(blocks_completed == previous + 2, "a block was accepted while both banks were occupied");
+    write_run(1'b0, refused);
+    check(!refused, "CTRL.run = 0 refused while running");
+    expect_write(0, ADDRESS_JOB, 32'h0000_0001, 1'b1, "JOB with full banks");
+    sink_mode = READY_HIGH;
+    wait_accepted_results(4000);
+    wait_ack(1'b0, 20);
+    expect_no_acceptance(100, "first beat of a block after a stop with full banks");
+    set_run(1'b1);
+    wait_outputs(2000);
+    note("stop with a full bank checked");
+
+    // Constant beat behind held blocks
+    sink_mode = READY_LOW;
+    previous = constants_accepted;
+    push_segment(1);
+    push_segment(2);
+    push_segment(3);
+    wait_completed(blocks_completed + 2, 200);
+    wait_cycles(300);
+    check(constants_accepted == previous, "a constant beat overtook held blocks");
+    sink_mode = READY_HIGH;
+    wait_outputs(4000);
+    note("constant beat behind held blocks checked");
+
+    // Constant beat inside a block
+    expect_const_error(1'b0, "before a constant beat inside a block");
+    sink_mode = READY_RANDOM;
+    push_segment(4);
+    push_segment(5);
+    wait_outputs(4000);
+    expect_const_error(1'b1, "after a constant beat inside a block");
+    set_run(1'b0);
+    set_run(1'b1);
+    expect_const_error(1'b0, "after run rose again");
+    note("constant beat inside a block checked");
+
+    // Consumer that waits for out_valid while the unit stops
+    sink_mode = READY_WAIT;
+    push_segment(6);
+    push_segment(7);
+    push_segment(7);
+    wait_completed(blocks_completed + 1, 400);
+    write_run(1'b0, refused);
+    check(!refused, "CTRL.run = 0 refused while running");
+    wait_accepted_results(6000);
+    wait_ack(1'b0, 40);
+    flush_source();
+    note("stop with a waiting consumer checked");
+    sink_mode = READY_HIGH;
+  endtask
+
+  // After a core reset alone, beats stay refused until run has been 0 and then 1
+  task automatic restart_after_core_reset(input string what);
+    int previous = accepted_beats;
+    wait_core_wait();
+    wait_ack(1'b1, 40);
+    check(accepted_beats == previous, $sformatf("%s: a beat was accepted after the core reset with run still 1", what));
+    expect_no_acceptance(100, $sformatf("%s: beat after the core reset with run still 1", what));
+    request_run(1'b0);
+    check(accepted_beats == previous, $sformatf("%s: a beat was accepted before run was cleared", what));
+    wait_ack(1'b0, 40);
+    flush_source();
+  endtask
+
+  task automatic test_core_reset();
+    int previous;
+
+    power_up();
+    start_case("l3", "stop", 0);
+
+    // In the middle of a block, with traffic both ways
+    sink_mode = READY_RANDOM;
+    source_gap_percent = 50;
+    repeat (6) push_segment(1);
+    wait_cycles(50 + random_below(200));
+    wait_mid_block(1, 2000);
+    source_stop_at = accepted_beats;
+    core_reset();
+    source_stop_at = NEVER;
+    restart_after_core_reset("in the middle of a block");
+    source_gap_percent = 0;
+    set_run(1'b1);
+    push_segment(1);
+    wait_outputs(4000);
+    note("core reset in the middle of a block checked");
+
+    // Held output with full banks
+    sink_mode = READY_LOW;
+    push_segment(1);
+    push_segment(1);
+    wait_cycles(100 + random_below(100));
+    core_reset();
+    sink_mode = READY_HIGH;
+    restart_after_core_reset("held output");
+    set_run(1'b1);
+    push_segment(1);
+    wait_outputs(4000);
+    note("core reset with a held output checked");
+
+    // First access after the wait, and STATUS.const_error cleared
+    push_segment(2);
+    push_segment(3);
+    push_segment(4);
+    wait_outputs(4000);
+    expect_const_error(1'b1, "after a constant beat inside a block");
+    set_run(1'b0);
+    core_reset();
+    previous = constants_accepted;
+    beat_after_core_wait(case_segment_start[6]);
+    check(constants_accepted == previous + 1, "constant beat after the core reset not accepted");
+    expect_const_error(1'b0, "after the core reset");
+    set_run(1'b1);
+    push_segment(7);
+    wait_outputs(2000);
+    set_run(1'b0);
+    note("access in the first cycle after the core reset checked");
+  endtask
+
+  task automatic test_ring_reset();
+    bit run;
+    bit ack;
+    int previous;
+    int id;
+
+    power_up();
+    start_case("l3", "stop", 0);
+
+    // In the middle of a block: frames during the reset and its wait are dropped
+    sink_mode = READY_RANDOM;
+    source_gap_percent = 70;
+    repeat (4) push_segment(1);
+    wait_cycles(random_below(200));
+    wait_mid_block(2, 2000);
+
+    // Source and output held, so the core is still busy when the reset ends
+    source_stop_at = accepted_beats;
+    sink_mode = READY_LOW;
+    fork
+      ring_reset();
+      reads_during_ring_reset();
+    join
+    read_after_ring_wait(NUM_TILES, ADDRESS_CORR + 31, "in the middle of a block");
+    expect_write(NUM_TILES, ADDRESS_CORR + 31, 32'h0000_0003, 1'b1, "table write while the core drains");
+    read_ctrl(run, ack);
+    check(!run, "run not cleared by the ring reset");
+    source_stop_at = NEVER;
+    sink_mode = READY_RANDOM;
+    wait_accepted_results(6000);
+    previous = accepted_beats;
+    wait_ack(1'b0, 40);
+    expect_no_acceptance(100, "first beat of a block after the ring reset");
+    check(accepted_beats == previous, "a block began after the ring reset cleared run");
+    read_back_config("l3", 7);
+    source_gap_percent = 0;
+    set_run(1'b1);
+    wait_outputs(4000);
+    note("ring reset in the middle of a block checked");
+
+    // Frames on the ring are lost
+    for (int n = 0; n < 10; n++)
+      ring_issue(1'b0, 1 + n, ADDRESS_MODULUS, 32'd0, id);
+    repeat (8) @(posedge ring_clk);
+    ring_reset();
+    wait_ring_wait();
+    repeat (2 * RING_LATENCY) @(posedge ring_clk);
+    wait_ack(1'b0, 40);
+    note("frames lost in a ring reset checked");
+
+    // CTRL.run in flight is lost
+    sink_mode = READY_HIGH;
+    push_block(0);
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
+    repeat (6 + random_below(8)) @(posedge ring_clk);
+    ring_reset();
+    read_after_ring_wait(0, ADDRESS_JOB, "after a lost CTRL frame");
+    read_ctrl(run, ack);
+    check(!run, "CTRL.run took effect although its frame was lost");
+    expect_no_acceptance(100, "data beat with run lost");
+    set_run(1'b1);
+    wait_outputs(2000);
+    set_run(1'b0);
+    note("CTRL frame lost in a ring reset checked");
+  endtask
+
+  task automatic test_both_resets();
+    bit run;
+    bit ack;
+    int previous;
+
+    power_up();
+    start_case("l3", "stop", 0);
+    for (int round = 0; round < 4; round++) begin
+      sink_mode = ready_mode_t'(random_below(4));
+      source_gap_percent = random_below(60);
+      push_segment(1);
+      push_segment(1);
+      wait_cycles(random_below(500));
+
+      // Asserted together, or the core's within 30 ns of the ring's
+      previous = constants_accepted;
+      fork
+        begin
+          if (round % 2 == 1)
+            #(random_below(30) * 1.0);
+          core_reset();
+          sink_mode = READY_HIGH;
+          flush_source();
+          beat_after_core_wait(case_segment_start[0]);
+        end
+        begin
+          ring_reset();
+          read_after_ring_wait(NUM_TILES, ADDRESS_MODULUS, "after both resets");
+        end
+      join
+      check(constants_accepted == previous + 1, "constant beat after both resets not accepted");
+      read_ctrl(run, ack);
+      check(!run, "run not cleared by both resets");
+      wait_ack(1'b0, 40);
+      push_block(1);
+      expect_no_acceptance(100, "data beat after both resets");
+      check(expect_queue.size() == 0, "results expected after both resets");
+      set_run(1'b1);
+      wait_outputs(3000);
+      note($sformatf("both resets, round %0d, checked", round));
+    end
+    set_run(1'b0);
+  endtask
+
+  // One reset at an offset from a step of the run and acknowledge handshake
+  task automatic handshake_trial(input int step, input bit core_side, input real offset_ns);
+    int          id;
+    realtime     reference;
+    logic [47:0] response;
+    bit          run;
+    bit          ack;
+    int          previous;
+    bit          strict;
+
+    if (step == 0) begin
+      push_block(0);
+      ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
+    end else begin
+      set_run(1'b1);
+      push_segment(1);
+      wait_completed(blocks_completed + 1, 400);
+      ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd0, id);
+    end
+    while (!ring_entry_time.exists(id))
+      @(posedge ring_clk);
+
+    // The return node takes the CTRL frame at its last ring edge
+    reference = ring_entry_time[id] + (RING_LATENCY - 1) * RING_PERIOD_NS;
+    ring_entry_time.delete(id);
+
+    // The acknowledge falls once the last result has left
+    if (step == 2) begin
+      ring_result(id, response);
+      check(!response[45], "CTRL.run = 0 refused while running");
+      wait_accepted_results(4000);
+      reference = $realtime;
+    end
+    if (reference + offset_ns > $realtime)
+      #(reference + offset_ns - $realtime);
+
+    strict = step != 0 || offset_ns > 8.0 * clk_period_ns;
+    if (core_side) begin
+      core_reset();
+      previous = accepted_beats;
+      wait_core_wait();
+      if (strict) begin
+        request_run(1'b0);
+        check(accepted_beats == previous, $sformatf("step %0d, offset %0.1f ns: beat accepted after the core reset", step, offset_ns));
+        wait_ack(1'b0, 40);
+      end else begin
+        set_run(1'b0);
+        wait_accepted_results(2000);
+      end
+    end else begin
+      ring_reset();
+      wait_ring_wait();
+      read_ctrl(run, ack);
+      check(!run, $sformatf("step %0d, offset %0.1f ns: run not cleared by the ring reset", step, offset_ns));
+      wait_accepted_results(6000);
+      wait_ack(1'b0, 40);
+    end
+    flush_source();
+
+    // The unit works again
+    set_run(1'b1);
+    push_block(1);
+    wait_outputs(2000);
+    set_run(1'b0);
+  endtask
+
+  task automatic test_handshake(input bit core_side);
+    real offsets [$];
+
+    power_up();
+    start_case("l1", "single", 0);
+    set_run(1'b0);
+    for (int step = 0; step < 3; step++) begin
+      offsets.delete();
+      if (core_side) begin
+        for (int k = -3; k <= 8; k++)
+          offsets.push_back((k + 0.5) * clk_period_ns);
+        for (int k = 1; k <= 3; k++)
+          offsets.push_back(k * RING_PERIOD_NS + random_below(10) * clk_period_ns);
+      end else begin
+        for (int k = -2; k <= 4; k++)
+          offsets.push_back((k + 0.5) * RING_PERIOD_NS);
+      end
+      foreach (offsets[n])
+        handshake_trial(step, core_side, offsets[n]);
+      note($sformatf("%s resets around handshake step %0d checked", core_side ? "core" : "ring", step));
+    end
+  endtask
+
+  // Main
+
+  string test = "";
+  int    watchdog_us = 2000;
+
+  initial begin : main
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    fork
+      begin : watchdog
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "arithmetic": test_arithmetic();
+      "backpressure": test_backpressure();
+      "backpressure_long": test_backpressure_long();
+      "ring": test_ring();
+      "stop": test_stop();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "handshake_core": test_handshake(1'b1);
+      "handshake_ring": test_handshake(1'b0);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    check(expect_queue.size() == 0 && block_expect_queue.size() == 0, "results still expected at the end");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    $finish;
+  end
+
+endmodule
