@@ -58,6 +58,7 @@
       "rtl/bcu_stall_tree.sv",
       "rtl/bcu_sync.sv",
       "rtl/bcu_top.sv",
+      "tb/models/fakeram7_64x256.sv",
       "tb/bcu_top_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,62 @@
+# Lagan-BCU top
+
+TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(TOP_DIR)/../..)
+COMMON := $(ROOT)/flow/common
+VIEWS := $(ROOT)/build/views
+SRAM := fakeram7_64x256
+
+# Design: the tile comes as its abstract, so its RTL is a black box here
+export PLATFORM = asap7
+export DESIGN_NAME = bcu_top
+export DESIGN_NICKNAME = bcu_top
+export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(ROOT)/design.json))
+export SDC_FILE = $(TOP_DIR)/bcu_top.sdc
+# The flow unsets SDC_FILE after synthesis, and the clock tree step reads the SDC again
+export TOP_SDC = $(SDC_FILE)
+export FLOW_COMMON = $(COMMON)
+export LAYER_PARASITICS_FILE = $(COMMON)/rc.tcl
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(VIEWS)/bcu_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(VIEWS)/bcu_tile_ss.lib
+export ADDITIONAL_GDS = $(ROOT)/build/bcu_tile/results/asap7/bcu_tile/base/6_final.gds
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(VIEWS)/bcu_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(VIEWS)/bcu_tile_ff.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export MAX_SLVT_PCT = 25
+export POST_SYNTH_TCL = $(COMMON)/vt_share.tcl
+
+# Floorplan
+export TOP_CHANNEL = 6.0
+export TOP_SPINE = 52.0
+export TOP_MARGIN_X = 10.0
+export TOP_MARGIN_Y = 1.5
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 12
+
+# Routing: M8 and M9 carry the power mesh only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
