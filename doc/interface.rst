@@ -46,7 +46,7 @@ For each coefficient, in order c = 0 to 15, the unit returns one output beat. Ti
     v   = floor( (sum over j of floor(y[j] * R[j] / 2^24)) / 2^40 )
     out = (acc - CORR[v]) mod p
 
-R[j] is the reciprocal of source limb j and CORR[v] the tile's correction word. The sum for v is exact in 48 bits, and v is at most 31. Every output residue is fully reduced (below p). The reference model defines the result bit for bit.
+R[j] is the reciprocal of source limb j and CORR[v] the tile's correction word. The sum for v is exact in 48 bits, and the unit takes v from its bits 44 to 40. The sum stays below 2^45, so that v is at most 31 and equals the formula, whenever every y[j] is below its source prime q[j], as scaled residues are, or L is at most 8. For other inputs the result is not specified. Every output residue is fully reduced (below p). The reference model defines the result bit for bit.
 
 There is no block marker in the stream. The unit counts 2L beats for each block, so a producer must always send whole blocks.
 
@@ -61,7 +61,7 @@ Constants may be sent only between blocks. The core treats a constant beat in th
 * A block has been accepted and is waiting to be read or is being read, and no bank is filling: ``in_ready`` stays low until the last read of every accepted block is captured. The beat is then written. A block therefore never uses a constant that came after its first beat.
 * A bank is filling (a block has begun and not all 2L beats have arrived): the beat is accepted and discarded, and STATUS.const_error is set. It would otherwise wait for ever behind the rest of the block.
 
-Constant beats are accepted whether run is 0 or 1. They are not accepted while the core is in reset.
+Constant beats are accepted whether run is 0 or 1. They are not accepted while the core is in reset. ``in_ready`` answers for the beat on the port, so it can change when ``in_const`` changes.
 
 Run, acknowledge and ordering
 ------------------------------
@@ -71,7 +71,7 @@ CTRL.run in the ring domain and the core's acknowledge form a four-phase handsha
 * The core raises the acknowledge when it sees run at 1.
 * While the acknowledge is 1 and run is 1, the first beat of a block is accepted whenever a bank is empty, and every later beat of that block whenever its bank is filling.
 * Once run is 0, the core accepts no first beat of a new block. It still accepts the remaining beats of a block already begun, reads every accepted block and sends all its results. It drops the acknowledge when both banks are empty, the last read is captured and the last result beat has been taken at the output.
-* Configuration writes (every tile register, RECIP and JOB) are passed by the top node only while run and the synchronized acknowledge are both 0 and no CTRL write is on its way around the ring. Otherwise they return with the error bit set and change nothing.
+* Configuration writes (every tile register, RECIP and JOB) are passed by the top node only while run and the synchronized acknowledge are both 0 and no write to hop NUM_TILES + 1 (CTRL) is on its way around the ring. Otherwise they return with the error bit set and change nothing.
 
 ``in_ready`` is 0 for a data beat that would start a new block while run is 0, while both banks are occupied, and, after a core reset, until the core has seen run at 0 and then at 1 again (see Resets). A beat that is refused keeps waiting, since the source holds it.
 
@@ -85,14 +85,15 @@ constant beat inside a block                           accepted, discarded, STAT
 first beat of a block and CTRL.run falling             order is free: a beat accepted in the cycle before the core
                                                        sees run at 0 starts a block that is completed, a later one is
                                                        refused
-configuration write and CTRL.run = 1 on the ring       a write that enters the top node before the CTRL frame lands;
-                                                       one that enters from the CTRL frame's entry until its return
-                                                       is refused
+configuration write and CTRL.run = 1 on the ring       a write that enters the top node before the CTRL frame is
+                                                       performed before run takes effect. One that enters from the
+                                                       CTRL frame's entry until its return is refused
 CTRL.run write and the acknowledge                     the write takes effect at its return only when run equals the
                                                        synchronized acknowledge, else it is refused
 read of any register and the core running              allowed; reads change nothing
 core reset and a transfer in progress                  the beat in flight is not accepted; see Resets
-ring reset and a frame on the ring                     the frame is lost and returns nothing
+ring reset and a frame on the ring                     the frame is lost and returns nothing. A write that reached
+                                                       its node before the reset took effect there is performed
 =====================================================  ===============================================================
 
 Control ring
@@ -160,7 +161,7 @@ wait after release            8 ``clk`` cycles                6 ``ring_clk`` cyc
 ports held off in reset       ``in_ready``, ``out_valid``     ``ring_out_valid``
 ============================  ==============================  =================================
 
-A transfer is accepted in the first cycle after the wait. Frames entered during a ring reset or its wait are dropped and return nothing.
+Frames entered during a ring reset are dropped and return nothing. A frame entered during the wait may be dropped or served, so the host sends none until the wait is over. A transfer presented in the first cycle after the wait is taken as far as the rules above allow.
 
 A core reset alone drops every block in flight and both limb buffer banks, holds ``in_ready`` and ``out_valid`` at 0, clears the acknowledge and STATUS.const_error, and keeps the configuration registers and the constant store. After it, the acknowledge follows run as usual, but data beats are refused until the core has seen run at 0 and then at 1. The host must clear run, restart its source at a block boundary and set run again.
 

@@ -1,0 +1,87 @@
+Lagan-BCU design review
+=======================
+
+The plan was reviewed before design work by engineers who had no part in it and had only the requirements and the plan. They worked concrete cases through it step by step and reported only faults that they could show with a failing case. The plan was then fixed as below. A second review of the fixed plan found five more faults (S1 to S5), which were fixed in the same way.
+
+Each row names the run of the top-level testbench that covers it (selected with ``+test=NAME``) or the check of the flow. The run names are those of the testbench as it stands, and this table is checked against it again when the testbench is complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At L = 2, v reached the tile at cycle 9 and was used at cycle 13, so a coefficient with v = 1 followed by two with v = 0 was corrected with v = 0 and every tile was off by Q mod p.
+     - serious
+     - Four delay registers at the root, stalled with the pipeline, bring v to the tile in the cycle it is used. Latency stays 17.
+     - ``arithmetic`` (cases ``neighbours_l2`` and ``neighbours_l3``)
+   * - R2
+     - A write to tile 15's table followed by CTRL.run = 1 in the next ring cycle. Run took effect at the top node, and the write landed about 15 ring cycles later under a running core.
+     - serious
+     - A CTRL write takes effect only when its frame returns to the top after the last tile. Datapath writes are checked as they enter the ring.
+     - ``ring`` (a far tile's table write and CTRL.run in consecutive ring cycles)
+   * - R3
+     - Run cleared while a block is half filled lets the host change L, so the rest is counted against the new L. A full bank that is not being read is overwritten by the next block. A constant beat behind a held block is written before the block is read.
+     - serious
+     - Bank states empty, filling, full and reading, with beats only into an empty or filling bank. No first beat of a new block while run is 0, every begun block completed and read before the acknowledge drops, and constant beats only when both banks are empty.
+     - ``stop`` (stop in the middle of a block, stop with a full bank, constant beat behind held blocks)
+   * - R4
+     - A stall froze the read register just after a bank's last read was issued. The bank counted as done, a waiting beat overwrote it, and coefficient 15 at limb L-1 was read wrong on every tile.
+     - serious
+     - A bank becomes empty only when the read register has captured its last word, and a full bank counts as a block in progress for constant beats.
+     - ``backpressure`` (stalls at every phase of a block at L = 1 with a data or constant beat waiting)
+   * - R5
+     - The top node left ring reset at ring edge 2 and tile 0 at edge 4. A frame sent at edge 2 vanished, and the host waited for ever.
+     - serious
+     - Every node of a domain takes its reset from the end of the same register tree and leaves reset at the same edge. The interface gives the wait after each reset.
+     - ``core_reset``, ``ring_reset``, ``both_resets``, ``handshake_core`` and ``handshake_ring``, each with an access in the first cycle after the wait and frames sent during the reset
+   * - R6
+     - mu = floor(2^64 / p) is 33 bits for p = 2^32 - 5 and 34 bits for p = 2^30 + 3, so a 32-bit register made every quotient wrong.
+     - serious
+     - mu is 34 bits in two ring words (MU_LO, MU_HI), and the quotient multiplier is 34 by 34.
+     - ``arithmetic`` (case ``extremes``, moduli 2^30 + 3 and 2^32 - 5 with residues and factors at p - 1)
+   * - R7
+     - The job registers have no reset, so a beat before L was written could make ``in_ready`` unknown.
+     - minor
+     - Every control output depends on run until run is first set, and the configuration must be written before run.
+     - the four-state simulation of the reset (Icarus)
+   * - R8
+     - The top's registers come to about 8,600 flops, and about 5,300 hold buffers at the SRAM inputs bring it near 25,000 cells against the planned 17,000.
+     - minor
+     - The size table shows the real count. The SRAM clock pins go on the register tree after clock tree synthesis.
+     - cell count of the first synthesis
+   * - R9
+     - A 60 um spine gave an outline of 4.3:1, while the SRAMs need only 52 um.
+     - minor
+     - Spine about 52 um (46.8 um SRAMs with 2 um halos), outline about 750 by 167 um, 4.5:1.
+     - floorplan check in CI
+   * - S1
+     - A datapath write sent one ring cycle behind CTRL.run = 1 passes the entry check, because run is still 0 there, and lands at its tile after run has taken effect at the return node.
+     - serious
+     - The entry node refuses datapath writes from the entry of a CTRL write until that frame returns.
+     - ``ring`` (a configuration write behind CTRL.run = 1)
+   * - S2
+     - The stall was the registered ``out_ready``. A consumer that waits for ``out_valid`` before raising ``out_ready`` froze the pipeline before any beat reached the output, and the unit hung.
+     - serious
+     - The stall request is a beat waiting and not taken (``out_valid`` high and ``out_ready`` low).
+     - ``backpressure`` and ``stop`` (a consumer that waits for ``out_valid``)
+   * - S3
+     - A constant beat inside a block waited for the block to finish, while the rest of the block waited behind it, so the input port was blocked for good.
+     - serious
+     - Constants go only between blocks. One inside a block is accepted, discarded and sets the sticky STATUS.const_error.
+     - ``stop`` (a constant beat inside a block)
+   * - S4
+     - After a core reset alone, the remaining beats of the block that the reset dropped were taken as a new block.
+     - serious
+     - After a core reset, data beats are refused until the core has seen run at 0 and then at 1.
+     - ``core_reset`` (reset in the middle of a block, then beats refused until run is 0 and then 1)
+   * - S5
+     - Clock gates opened during a ring reset clocked the configuration registers, which have no reset, and overwrote values that must be kept.
+     - serious
+     - Gates of flops without reset open only for a write that hits them (or for scan shift), never for a reset.
+     - ``ring_reset`` (reset in the middle of a block, then every register read back)
+
