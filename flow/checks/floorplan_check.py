@@ -211,6 +211,8 @@ def next_scan_input(net):
     for iterm in net.getITerms():
         if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI":
             return iterm
+        if iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in"):
+            return iterm
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if iterm.isInputSignal() and not inst.getMaster().isSequential() and len([t for t in inst.getITerms() if t.isInputSignal()]) == 1:
@@ -243,10 +245,22 @@ def check_chains(block, targets):
         net = source.getNet()
         flops = []
         domains = set()
+        blocks = []
         while True:
             si = next_scan_input(net)
             if si is None:
                 break
+            if si.getInst().getMaster().isBlock():
+                # A hardened block's chain is checked at its own level: go on from its scan output
+                entry = si
+                if len(blocks) > 4:
+                    break
+                blocks.append(entry.getInst().getName())
+                bit = entry.getMTerm().getName().replace("scan_in", "scan_out")
+                net = entry.getInst().findITerm(bit).getNet()
+                if net is None:
+                    break
+                continue
             inst = si.getInst()
             if inst.getName() in seen or len(flops) > 4 * MAX_CHAIN:
                 break
@@ -259,6 +273,9 @@ def check_chains(block, targets):
                 break
         ends = net is not None and reaches_port(net, f"scan_out[{index}]")
         last = flops[-1].getName() if flops else ""
+        if blocks and not flops:
+            check(ends, f"chain {index}: through {', '.join(blocks)} from scan_in to scan_out")
+            continue
         check(bool(flops) and ends, f"chain {index}: {len(flops)} flops from scan_in to scan_out")
         check(len(flops) <= MAX_CHAIN, f"chain {index}: at most {MAX_CHAIN} flops")
         check(len(domains) == 1 and None not in domains, f"chain {index}: one clock domain {sorted(str(d) for d in domains)}")

@@ -1,0 +1,62 @@
+# Lagan-BCU
+
+Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS key switching, ModUp and ModDown). It streams the residues of a block of 16 coefficients in up to 32 source limbs through 16 hardened modular multiply-accumulate tiles (`bcu_tile`) under a control top (`bcu_top`) with four `fakeram7_64x256` SRAMs, and returns one 512-bit beat of 16 target residues for each coefficient. It is built on ASAP7 with a 1.0 GHz core clock and a 100 MHz configuration ring.
+
+![Placed tile](runs/pictures/bcu_tile_place.png)
+
+The placed tile (95.1 by 63.5 um, M5 supply straps in red), from `make tile-place` at commit 7840074.
+
+**Status: not signed off.** Both levels are placed; neither is routed yet, and no whole `signoff run` has been made. The open items are listed below and in `signoff/pending` and `tb/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Where from |
+|---|---|---|---|
+| Core clock, setup at SS (tile, placed, ideal clock) | 1.0 GHz, WNS >= -50 ps | +77.9 ps, TNS 0 | runs/bcu_tile-place-1.rst, run 2, RTL of commit 8275b53 |
+| Accumulate loop, worst slack at SS (tile, placed) | one cycle | +375.9 ps | runs/bcu_tile-place-1.rst, run 2 |
+| SLVT share, tile | at most 25% | 14.6% placed, 19.0% synthesized | runs/bcu_tile-place-1.rst, run 2 |
+| Core clock, setup at SS (top, placed) | WNS >= -50 ps | see runs/bcu_top-place-2.rst | runs/bcu_top-place-2.rst |
+| Tile utilization | 62% final | 55.0% after placement, core sized for 62% after a 12% growth that is assumed, not measured | runs/bcu_tile-place-1.rst |
+| Tile outline | about 86 x 57 um, 1.5:1 | 95.1 x 63.5 um, 1.50:1 | runs/bcu_tile-place-1.rst |
+| Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench`, commit b5b8957 |
+| Latency | at most 20 cycles | 17 cycles by design, RTL assertion at 20 | doc/plan.rst, rtl/bcu_top.sv |
+| Bench on the RTL | every run passes | 10 of 11 runs pass, `ring_reset` fails | tb/pending |
+| Cells, whole unit | about 385,000 | 16 x 22,204 + 26,732 = 381,996 at the first synthesis | runs/size.rst |
+| Routing, GDS, IR drop, DRC, LVS, hold with a built tree | sign-off | not run | signoff/pending |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file: the tile (`bcu_tile*.sv`), the top and the wrappers of the SRAM, clock gate and synchronizers |
+| `tb/` | the self-checking top-level bench `bcu_top_tb` and the behavioural model of `fakeram7_64x256` |
+| `model/` | the bit-exact Python model and `make_cases.py`, which writes the bench's vectors into `tests/cases/` |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the design review table |
+| `flow/` | SDC by mode and the ORFS hook scripts of each level, shared procedures in `flow/common`, the floorplan check in `flow/checks` |
+| `signoff/` | the sign-off configurations and the specification's locked limits |
+| `runs/` | the record of each run that decided something, and the layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. `.ci/run` installs the Debian packages it uses and stops when one of the EDA tools is missing.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI test command: lock, design, bench and mutants at both levels, the tile through placement with the flow's checks, `signoff run --early` on both levels, and the floorplan and scan check |
+| `make tile-place`, `make tile-check` | the tile from RTL to detailed placement, and its checks in both modes |
+| `make tile-place-views` | estimated LEF and Liberty of the placed tile, one session a corner, for the top |
+| `make top-synth`, `make top-place` | the top with the tile as a hardened block |
+| `python3 model/make_cases.py` | writes the bench's vectors again |
+
+`build/` holds every result. It is made empty by a clean checkout, and a link to a folder under `/var/cache` keeps long runs across sessions.
+
+## Open
+
+- Routing, GDS, the hand-off views of the routed tile, the whole sign-off run, flat timing and coverage are not done yet.
+- The tile's clock tree step stalls in hold repair on the `term_*` input registers (runs/bcu_tile-cts-1.rst).
+- The tile is 95.1 by 63.5 um against the planned 86 by 57 um, because its synthesized area (3,009 um2) already exceeds 62% of the planned core. The top grows with it.
+- OpenROAD's drop analysis of the tile gave about 2% against the tile's share of 1% (runs/bcu_tile-ir-1.rst), not yet judged by sign-off.
+- The two second stages of the reset synchronizers are asynchronous-reset flops with no scan twin and stay off the chains.
+- The bench's `ring_reset` run fails on a frame timing check, so mutants do not run yet (tb/pending).
