@@ -60,6 +60,8 @@ tile-views: tile-final
 	cp $(call results,bcu_tile)/bcu_tile_slow.lib $(BUILD)/views/bcu_tile_ss.lib
 	$(call orfs,bcu_tile) CORNERS=fast generate_abstract
 	cp $(call results,bcu_tile)/bcu_tile_fast.lib $(BUILD)/views/bcu_tile_ff.lib
+	$(call orfs,bcu_tile) CORNERS=typical generate_abstract
+	cp $(call results,bcu_tile)/bcu_tile_typical.lib $(BUILD)/views/bcu_tile_tt.lib
 	cp $(call results,bcu_tile)/bcu_tile.lef $(BUILD)/views/bcu_tile.lef
 
 # Estimated views from the placed tile, so that the top can be synthesized and placed before the tile is routed
@@ -69,6 +71,8 @@ tile-place-views:
 	cp $(call results,bcu_tile)/bcu_tile_slow.lib $(BUILD)/views/bcu_tile_ss.lib
 	$(call orfs,bcu_tile) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 	cp $(call results,bcu_tile)/bcu_tile_fast.lib $(BUILD)/views/bcu_tile_ff.lib
+	$(call orfs,bcu_tile) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
+	cp $(call results,bcu_tile)/bcu_tile_typical.lib $(BUILD)/views/bcu_tile_tt.lib
 	cp $(call results,bcu_tile)/bcu_tile.lef $(BUILD)/views/bcu_tile.lef
 
 # Top

@@ -20,6 +20,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Typical, for the timing view that sign-off reads at TT
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

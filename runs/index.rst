@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow. Slacks are at SS (setup) and FF (hold) in the functional mode, with ideal
+clocks and placement parasitics where the stage is before the clock tree. Overflow is global placement's
+final overflow, where the placer stops at 0.10. The clock tree run stopped in hold repair at -5.5 ps. No run has reached routing, so there is no DRC count yet.
+
+================  ==========  ========  ========  =========  ===========  ===  =========  ====================
+Run               Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow     DRC  Cell area  Record
+================  ==========  ========  ========  =========  ===========  ===  =========  ====================
+bcu_tile place 1  placement   -148.8    -4,068    +4.6       0.10 (stop)  n/a  3,064 um2  bcu_tile-place-1.rst
+bcu_tile place 2  placement   +77.9     0         +3.1       0.100        n/a  3,133 um2  bcu_tile-place-1.rst
+bcu_tile cts 1    clock tree  n/a       n/a       -5.5       n/a          n/a  n/a        bcu_tile-cts-1.rst
+bcu_top place 1   placement   -337.3    -704.1    -4.3       0.10 (stop)  n/a  5,405 um2  bcu_top-place-1.rst
+bcu_top place 2   placement   -379.5    -807.4    -4.6       0.0996       n/a  5,389 um2  bcu_top-place-2.rst
+================  ==========  ========  ========  =========  ===========  ===  =========  ====================
+
+The top's figures rest on estimated views of the placed tile and on the SRAM's typical-only view, so they are
+estimates. Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
+flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-check-1.rst (the floorplan check).
