@@ -68,15 +68,14 @@
     "plusargs": [
       "+test=workload",
       "+test=arithmetic",
-      "+test=backpressure",
-      "+test=backpressure_long",
+      "+test=backpressure_l1",
+      "+test=backpressure_l32",
       "+test=ring",
       "+test=stop",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets +seed=7",
-      "+test=handshake_core",
-      "+test=handshake_ring"
+      "+test=handshake"
     ]
   },
   "spec": "doc/plan.rst",

@@ -198,20 +198,27 @@ class Configuration:
     def job_word(self):
         return (self.limbs - 1) | (self.constant_set << 8)
 
-    def ring_writes(self):
-        """(hop, address, data) of every datapath register."""
+    def largest_v(self):
+        """The largest v that any 32-bit residues give with this basis and L."""
+        total = estimate_sum([MASK32] * self.limbs, self.recips[:self.limbs])
+        return min(31, total >> 40)
+
+    def ring_writes(self, largest_v=None):
+        """(hop, address, data) of the datapath registers that the job reads, CORR up to largest_v."""
+        if largest_v is None:
+            largest_v = self.largest_v()
         writes = []
-        for j, recip in enumerate(self.recips):
-            writes.append((0, 0x00 + j, recip & MASK32))
-            writes.append((0, 0x20 + j, recip >> 32))
+        for j in range(self.limbs):
+            writes.append((0, 0x00 + j, self.recips[j] & MASK32))
+            writes.append((0, 0x20 + j, self.recips[j] >> 32))
         writes.append((0, 0x40, self.job_word()))
         for i, p in enumerate(self.targets):
             hop = 1 + i
             writes.append((hop, 0x00, p))
             writes.append((hop, 0x01, self.mus[i] & MASK32))
             writes.append((hop, 0x02, self.mus[i] >> 32))
-            for v, word in enumerate(self.corrections[i]):
-                writes.append((hop, 0x20 + v, word))
+            for v in range(largest_v + 1):
+                writes.append((hop, 0x20 + v, self.corrections[i][v]))
         return writes
 
     def genuine_factors(self):

@@ -34,7 +34,7 @@ CONFIGS = {
     "l3": model.Configuration(TARGETS, BASIS_UP, 3, 0),
     "l4": model.Configuration(TARGETS, BASIS_UP, 4, 1),
     "l32_up": model.Configuration(TARGETS, BASIS_UP, 32, 0),
-    "l32_down": model.Configuration(TARGETS, BASIS_DOWN, 32, 1),
+    "down": model.Configuration(TARGETS, BASIS_DOWN, 4, 1),
 }
 
 
@@ -44,9 +44,17 @@ def hex_words(value, words):
     return "_".join(f"{(value >> (32 * k)) & model.MASK32:08x}" for k in reversed(range(words)))
 
 
+# Largest v of the vectors that use each configuration
+used_v = {}
+
+
 def write_config(name, config, note):
-    lines = [HEADER, f"// {note}", "// hop_address_data of every datapath write, in ring order"]
-    for hop, address, data in config.ring_writes():
+    # Correction words that no vector selects are left out to keep ring time short
+    largest = used_v[id(config)]
+    lines = [HEADER, f"// {note}",
+             "// hop_address_data of the datapath registers the job reads: RECIP of its L limbs and CORR up",
+             f"// to v = {largest}, the largest v of the vectors that use this configuration"]
+    for hop, address, data in config.ring_writes(largest):
         lines.append(f"{hop:02x}_{address:02x}_{data:08x}")
     lines.append("ff_ff_ffffffff")
     with open(os.path.join(OUTPUT, f"{name}_ring.hex"), "w") as handle:
@@ -54,6 +62,8 @@ def write_config(name, config, note):
 
 
 def write_case(name, stream, note):
+    key = id(stream.config)
+    used_v[key] = max([used_v.get(key, 0)] + [max(values) for values in stream.v_values])
     # Tags: d001 first data beat of a block, d000 other data beat, c0AA constant beat at
     # address AA, 5e00 start of a segment, ffff end
     lines = [HEADER, f"// {note}", "// tag_data, data as eight 32-bit lanes, lane 7 first"]
@@ -168,26 +178,26 @@ def case_workload():
     store = model.ConstantStore()
     stream = model.Stream(config, store)
     stream.segment()
-    for word, factors in genuine_words(config) + genuine_words(CONFIGS["l32_down"]):
+    for word, factors in genuine_words(config) + genuine_words(CONFIGS["down"]):
         stream.constant_word(word, factors)
     stream.segment()
     for _ in range(4):
         stream.block([genuine_coefficient(config) for _ in range(16)])
-    write_case("workload", stream, "config l32_up; segment 0 loads both constant sets at L = 32, "
-               "segment 1 is four blocks of random coefficients")
+    write_case("workload", stream, "config l32_up; segment 0 loads the ModUp set at L = 32 and the "
+               "ModDown set of config down, segment 1 is four blocks of random coefficients")
     model.check_realism(config, store, rng)
-    model.check_realism(CONFIGS["l32_down"], store, rng)
+    model.check_realism(CONFIGS["down"], store, rng)
     return store
 
 
 def case_moddown(store):
-    config = CONFIGS["l32_down"]
+    config = CONFIGS["down"]
     stream = model.Stream(config, store)
     stream.segment()
-    for _ in range(2):
-        stream.block([genuine_coefficient(config) for _ in range(16)])
-    write_case("moddown", stream, "config l32_down, constants of case workload; "
-               "segment 0 is two blocks of the ModDown set")
+    stream.block([genuine_coefficient(config) for _ in range(16)])
+    stream.block([[q - 1 for q in config.sources]] + [genuine_coefficient(config) for _ in range(15)])
+    write_case("moddown", stream, "config down, constants of case workload; "
+               "segment 0 is two blocks of the ModDown set at L = 4")
 
 
 def case_vmax(store):
@@ -362,11 +372,8 @@ def main():
         "l3": "L = 3, ModUp set",
         "l4": "L = 4, ModDown set, ModUp basis",
         "l32_up": "L = 32, ModUp set",
-        "l32_down": "L = 32, ModDown set and basis",
+        "down": "L = 4, ModDown set and basis",
     }
-    for name, config in CONFIGS.items():
-        write_config(name, config, notes[name])
-
     store = case_workload()
     case_moddown(store)
     case_vmax(store)
@@ -379,6 +386,8 @@ def main():
     case_extremes()
     case_single()
     case_stop()
+    for name, config in CONFIGS.items():
+        write_config(name, config, notes[name])
 
 
 if __name__ == "__main__":

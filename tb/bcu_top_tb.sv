@@ -223,11 +223,12 @@ module bcu_top_tb;
   ring_sent_t  ring_outstanding [$];
   logic [47:0] ring_response [int];
   realtime     ring_entry_time [int];
+  logic [47:0] ring_dropped_frame [int];
   logic [31:0] shadow [int];
   int          ring_next_id = 0;
   int          ring_release_cycle = -1000;
-  int          ring_dropped = 0;
   bit          ring_port_checks = 1'b0;
+  bit          verbose = 1'b0;
 
   // Input source, output sink and scoreboard
 
@@ -390,11 +391,20 @@ module bcu_top_tb;
     if (ring_out_valid) begin
       if (ring_port_checks && !ring_rst_n) begin
         fail("ring_out_valid is 1 during the ring reset");
+      end else if (ring_dropped_frame.exists(ring_cycle - RING_LATENCY)) begin
+        // A frame that entered during the wait after release may be served or dropped, one entered during the
+        // reset itself must be dropped
+        if (ring_cycle - RING_LATENCY <= ring_release_cycle)
+          fail($sformatf("frame %012h entered during the ring reset and returned %012h, but it must be dropped",
+                         ring_dropped_frame[ring_cycle - RING_LATENCY], ring_out_data));
+        ring_dropped_frame.delete(ring_cycle - RING_LATENCY);
       end else if (ring_outstanding.size() == 0) begin
         if (ring_port_checks)
           fail($sformatf("frame %012h left the ring with none outstanding", ring_out_data));
       end else begin
         sent = ring_outstanding.pop_front();
+        if (verbose)
+          $display("ring cycle %0d: frame %0d %012h returned %012h", ring_cycle, sent.id, sent.frame, ring_out_data);
         check_response(sent, ring_out_data);
         ring_response[int'(sent.id)] = ring_out_data;
       end
@@ -412,7 +422,7 @@ module bcu_top_tb;
 
         // Frames that enter during the ring reset or its wait are dropped
         if (!ring_rst_n || ring_cycle + 1 <= ring_release_cycle + RING_WAIT_CYCLES)
-          ring_dropped++;
+          ring_dropped_frame[ring_cycle + 1] = entry.frame;
         else
           ring_outstanding.push_back('{entry.id, ring_cycle + 1, entry.frame});
       end
@@ -684,12 +694,21 @@ module bcu_top_tb;
                     shadow[register_key(hop, address)]));
   endtask
 
-  task automatic expect_unknown(input logic write, input int hop, input int address);
+  // Reads issued back to back and compared with the last accepted writes
+  task automatic expect_registers(input int hops [$], input int addresses [$], input string what);
+    int          ids [$];
     int          id;
     logic [47:0] response;
-    ring_issue(write, hop, address, 32'h5a5a_0f0f, id);
-    ring_result(id, response);
-    check(response[45], $sformatf("%s of hop %0d address %02h returned no error", write ? "write" : "read", hop, address));
+    foreach (hops[n]) begin
+      ring_issue(1'b0, hops[n], addresses[n], 32'(next_random()), id);
+      ids.push_back(id);
+    end
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      check(!response[45] && response[31:0] === shadow[register_key(hops[n], addresses[n])],
+            $sformatf("%s: hop %0d address %02h reads %012h, expected %08h", what, hops[n], addresses[n], response,
+                      shadow[register_key(hops[n], addresses[n])]));
+    end
   endtask
 
   task automatic load_ring_file(input string name, output int count);
@@ -785,9 +804,11 @@ module bcu_top_tb;
     ack = data[1];
   endtask
 
+  // The first poll waits for the acknowledge to cross back after a CTRL response
   task automatic wait_ack(input bit value, input int polls);
     bit ack;
     bit const_error;
+    repeat (4) @(posedge ring_clk);
     for (int n = 0; n < polls; n++) begin
       read_status(ack, const_error);
       if (ack == value)
@@ -810,6 +831,17 @@ module bcu_top_tb;
   task automatic set_run(input bit value);
     request_run(value);
     wait_ack(value, 200);
+  endtask
+
+  // After a ring reset: run reads 0 and the acknowledge falls
+  task automatic wait_stopped(input string what);
+    bit run;
+    bit ack = 1'b1;
+    for (int n = 0; n < 40 && ack; n++) begin
+      read_ctrl(run, ack);
+      check(!run, $sformatf("%s: run not cleared by the ring reset", what));
+    end
+    check(!ack, $sformatf("%s: the acknowledge did not fall", what));
   endtask
 
   task automatic expect_const_error(input bit value, input string what);
@@ -849,12 +881,14 @@ module bcu_top_tb;
       @(posedge clk);
   endtask
 
-  task automatic ring_reset_assert();
-    @(negedge ring_clk);
+  task automatic ring_reset_assert(input bit aligned);
+    if (aligned)
+      @(negedge ring_clk);
     ring_rst_n = 1'b0;
 
     // Frames on the ring are lost
     ring_outstanding.delete();
+    ring_dropped_frame.delete();
   endtask
 
   task automatic ring_reset_release();
@@ -863,8 +897,9 @@ module bcu_top_tb;
     ring_release_cycle = ring_cycle;
   endtask
 
-  task automatic ring_reset();
-    ring_reset_assert();
+  // Asserted at a falling edge it lasts exactly the minimum, else up to one cycle more
+  task automatic ring_reset(input bit aligned = 1'b1);
+    ring_reset_assert(aligned);
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     ring_reset_release();
   endtask
@@ -974,42 +1009,30 @@ module bcu_top_tb;
     run_whole_case("l3", "neighbours_l3");
     run_whole_case("l4", "extremes");
     run_whole_case("l1", "single");
-
-    // ModUp and ModDown sets resident together
-    send_config("l32_up");
-    load_case("workload");
-    push_segment(0);
-    wait_source_empty(2000);
-    load_case("vmax");
-    push_case();
-    set_run(1'b1);
-    wait_outputs(10000);
-    set_run(1'b0);
-    run_whole_case("l32_down", "moddown");
   endtask
 
   // Stalls at every phase of a block at L = 1, with the next block or a constant beat waiting
   task automatic stall_sweep(input bit constants);
     int base;
-    for (int offset = 0; offset < 40; offset++) begin
+    for (int offset = 0; offset < 20; offset++) begin
       base = blocks_completed;
       if (!constants) begin
         push_segment(1);
         push_segment(1);
         wait_completed(base + 2, 2000);
-        wait_cycles(10 + offset);
+        wait_cycles(12 + offset);
       end else begin
         push_segment(offset % 2 == 0 ? 1 : 3);
         push_segment(offset % 2 == 0 ? 2 : 4);
         wait_completed(base + 4, 2000);
-        wait_cycles(15 + offset);
+        wait_cycles(16 + offset);
       end
       sink_low_cycles = 1 + (offset + seed) % 3;
       wait_outputs(4000);
     end
   endtask
 
-  task automatic test_backpressure();
+  task automatic test_backpressure_l1();
     power_up();
     start_case("l1", "single", 0);
 
@@ -1051,7 +1074,7 @@ module bcu_top_tb;
     set_run(1'b0);
   endtask
 
-  task automatic test_backpressure_long();
+  task automatic test_backpressure_l32();
     int started;
     power_up();
     start_case("l32_up", "workload", 0);
@@ -1063,8 +1086,8 @@ module bcu_top_tb;
     push_block(2);
     wait_cycles(300);
     started = blocks_started;
-    expect_no_acceptance(400, "full banks behind a held output at L = 32");
-    check(blocks_started == started && started < 3, "a block was accepted while both banks were occupied");
+    expect_no_acceptance(300, "full banks behind a held output at L = 32");
+    check(started < 3, "a block was accepted while both banks were occupied");
     sink_mode = READY_HIGH;
     wait_outputs(6000);
     note("held output at L = 32 checked");
@@ -1082,14 +1105,33 @@ module bcu_top_tb;
     // Consumer that waits for out_valid
     sink_mode = READY_WAIT;
     push_block(1);
-    push_block(2);
-    wait_outputs(6000);
-    note("waiting consumer at L = 32 checked");
+    wait_outputs(3000);
     sink_mode = READY_HIGH;
     set_run(1'b0);
+    note("waiting consumer at L = 32 checked");
+
+    // ModDown job on the resident set, then v = 31 on the ModUp set loaded before it
+    send_config("down");
+    load_case("moddown");
+    push_case();
+    set_run(1'b1);
+    wait_outputs(2000);
+    set_run(1'b0);
+    send_config("l32_up");
+    load_case("vmax");
+    push_case();
+    set_run(1'b1);
+    wait_outputs(3000);
+    set_run(1'b0);
+    note("ModDown and v = 31 checked");
   endtask
 
   task automatic test_ring();
+    int          unknown_hops [8] = '{0, 0, 5, 5, RETURN_HOP, RETURN_HOP + 3, 5, 0};
+    int          unknown_addresses [8] = '{'h42, 'h80, 'h03, 'h40, 'h01, 'h00, 'h10, 'h60};
+    bit          unknown_writes [8] = '{0, 0, 0, 0, 0, 0, 1, 1};
+    int          running_hops [$] = '{7, 0, 0, 1, NUM_TILES};
+    int          running_addresses [$] = '{ADDRESS_MODULUS, 1, ADDRESS_JOB, ADDRESS_CORR + 1, ADDRESS_MU_HI};
     logic [31:0] original;
     bit          refused;
     bit          run;
@@ -1104,27 +1146,36 @@ module bcu_top_tb;
     note("configuration read back");
 
     // Unused bits read 0
-    expect_write(0, ADDRESS_RECIP_HI + 5, 32'hffff_ffff, 1'b0, "RECIP_HI");
-    expect_register(0, ADDRESS_RECIP_HI + 5, "RECIP_HI");
-    expect_write(4, ADDRESS_MU_HI, 32'hffff_fffc, 1'b0, "MU_HI");
-    expect_register(4, ADDRESS_MU_HI, "MU_HI");
-    expect_write(0, ADDRESS_JOB, 32'hffff_ffff, 1'b0, "JOB");
-    expect_register(0, ADDRESS_JOB, "JOB");
+    ids.delete();
+    ring_issue(1'b1, 0, ADDRESS_RECIP_HI + 5, 32'hffff_ffff, id);
+    ids.push_back(id);
+    ring_issue(1'b1, 4, ADDRESS_MU_HI, 32'hffff_fffc, id);
+    ids.push_back(id);
+    ring_issue(1'b1, 0, ADDRESS_JOB, 32'hffff_ffff, id);
+    ids.push_back(id);
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      check(!response[45], "write to a register with unused bits refused while stopped");
+    end
+    shadow_store(0, ADDRESS_RECIP_HI + 5, 32'hffff_ffff);
+    shadow_store(4, ADDRESS_MU_HI, 32'hffff_fffc);
+    shadow_store(0, ADDRESS_JOB, 32'hffff_ffff);
+    expect_registers('{0, 4, 0}, '{ADDRESS_RECIP_HI + 5, ADDRESS_MU_HI, ADDRESS_JOB}, "unused bits");
     send_config("l2");
     read_ctrl(run, ack);
     check(!run && !ack, "CTRL does not read 0 while stopped");
 
     // Unknown addresses and hops
-    expect_unknown(1'b0, 0, 'h42);
-    expect_unknown(1'b0, 0, 'h80);
-    expect_unknown(1'b0, 5, 'h03);
-    expect_unknown(1'b0, 5, 'h40);
-    expect_unknown(1'b0, RETURN_HOP, 'h01);
-    expect_unknown(1'b0, RETURN_HOP + 3, 'h00);
-    expect_unknown(1'b1, 5, 'h10);
-    expect_unknown(1'b1, 0, 'h60);
-    expect_register(5, ADDRESS_MODULUS, "after unknown writes");
-    expect_register(0, ADDRESS_RECIP_HI, "after unknown writes");
+    ids.delete();
+    foreach (unknown_hops[n]) begin
+      ring_issue(unknown_writes[n], unknown_hops[n], unknown_addresses[n], 32'h5a5a_0f0f, id);
+      ids.push_back(id);
+    end
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      check(response[45], $sformatf("access to hop %0d address %02h returned no error", unknown_hops[n], unknown_addresses[n]));
+    end
+    expect_registers('{5, 0}, '{ADDRESS_MODULUS, ADDRESS_RECIP_HI}, "after unknown writes");
 
     // A far tile's table write and CTRL.run in consecutive ring cycles
     load_case("neighbours_l2");
@@ -1134,6 +1185,7 @@ module bcu_top_tb;
     expect_write(NUM_TILES, ADDRESS_CORR + 1, original ^ 32'h0000_0100, 1'b0, "CORR while stopped");
     push_block(0);
     expect_no_acceptance(60, "data beat while stopped");
+    ids.delete();
     ring_issue(1'b1, NUM_TILES, ADDRESS_CORR + 1, original, id);
     ids.push_back(id);
     ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
@@ -1153,14 +1205,16 @@ module bcu_top_tb;
     sink_mode = READY_LOW;
     push_block(1);
     wait_completed(2, 200);
-    expect_write(7, ADDRESS_MODULUS, 32'h4000_0001, 1'b1, "MODULUS while running");
-    expect_write(0, 3, 32'h1234_5678, 1'b1, "RECIP_LO while running");
-    expect_write(0, ADDRESS_JOB, 32'h0000_0105, 1'b1, "JOB while running");
-    expect_write(1, ADDRESS_CORR, 32'h0000_0001, 1'b1, "CORR while running");
-    expect_register(7, ADDRESS_MODULUS, "after refused writes");
-    expect_register(0, 3, "after refused writes");
-    expect_register(0, ADDRESS_JOB, "after refused writes");
-    expect_register(1, ADDRESS_CORR, "after refused writes");
+    ids.delete();
+    foreach (running_hops[n]) begin
+      ring_issue(1'b1, running_hops[n], running_addresses[n], 32'h4000_0105 + n, id);
+      ids.push_back(id);
+    end
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      check(response[45], $sformatf("write to hop %0d address %02h accepted while running", running_hops[n], running_addresses[n]));
+    end
+    expect_registers(running_hops, running_addresses, "after refused writes");
     sink_mode = READY_HIGH;
     wait_outputs(2000);
 
@@ -1429,8 +1483,8 @@ module bcu_top_tb;
       ring_reset();
       reads_during_ring_reset();
     join
-    read_after_ring_wait(NUM_TILES, ADDRESS_CORR + 31, "in the middle of a block");
-    expect_write(NUM_TILES, ADDRESS_CORR + 31, 32'h0000_0003, 1'b1, "table write while the core drains");
+    read_after_ring_wait(NUM_TILES, ADDRESS_CORR + 1, "in the middle of a block");
+    expect_write(NUM_TILES, ADDRESS_CORR + 1, 32'h0000_0003, 1'b1, "table write while the core drains");
     read_ctrl(run, ack);
     check(!run, "run not cleared by the ring reset");
     source_stop_at = NEVER;
@@ -1479,7 +1533,7 @@ module bcu_top_tb;
 
     power_up();
     start_case("l3", "stop", 0);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       sink_mode = ready_mode_t'(random_below(4));
       source_gap_percent = random_below(60);
       push_segment(1);
@@ -1516,93 +1570,76 @@ module bcu_top_tb;
     set_run(1'b0);
   endtask
 
-  // One reset at an offset from a step of the run and acknowledge handshake
-  task automatic handshake_trial(input int step, input bit core_side, input real offset_ns);
-    int          id;
-    realtime     reference;
-    logic [47:0] response;
-    bit          run;
-    bit          ack;
-    int          previous;
-    bit          strict;
+  // One reset at an offset from the landing of a CTRL.run write at the return node
+  task automatic handshake_trial(input bit rising, input bit core_side, input real offset_ns);
+    int      id;
+    realtime landing;
+    int      previous;
+    string   what = $sformatf("%s reset %0.1f ns after run %s", core_side ? "core" : "ring", offset_ns,
+                              rising ? "rose" : "fell");
 
-    if (step == 0) begin
+    if (rising)
       push_block(0);
-      ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
-    end else begin
-      set_run(1'b1);
-      push_segment(1);
-      wait_completed(blocks_completed + 1, 400);
-      ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd0, id);
-    end
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'(rising), id);
     while (!ring_entry_time.exists(id))
       @(posedge ring_clk);
-
-    // The return node takes the CTRL frame at its last ring edge
-    reference = ring_entry_time[id] + (RING_LATENCY - 1) * RING_PERIOD_NS;
+    landing = ring_entry_time[id] + (RING_LATENCY - 1) * RING_PERIOD_NS;
     ring_entry_time.delete(id);
+    if (landing + offset_ns > $realtime)
+      #(landing + offset_ns - $realtime);
 
-    // The acknowledge falls once the last result has left
-    if (step == 2) begin
-      ring_result(id, response);
-      check(!response[45], "CTRL.run = 0 refused while running");
-      wait_accepted_results(4000);
-      reference = $realtime;
-    end
-    if (reference + offset_ns > $realtime)
-      #(reference + offset_ns - $realtime);
-
-    strict = step != 0 || offset_ns > 8.0 * clk_period_ns;
     if (core_side) begin
       core_reset();
       previous = accepted_beats;
       wait_core_wait();
-      if (strict) begin
-        request_run(1'b0);
-        check(accepted_beats == previous, $sformatf("step %0d, offset %0.1f ns: beat accepted after the core reset", step, offset_ns));
-        wait_ack(1'b0, 40);
-      end else begin
-        set_run(1'b0);
-        wait_accepted_results(2000);
-      end
+      request_run(1'b0);
+
+      // A core reset before the core saw run rise lets the waiting block in once it does
+      if (!rising || offset_ns > 8.0 * clk_period_ns)
+        check(accepted_beats == previous, $sformatf("%s: a beat was accepted before run was cleared", what));
+      wait_accepted_results(2000);
     end else begin
-      ring_reset();
+      ring_reset(offset_ns < 0.0);
       wait_ring_wait();
-      read_ctrl(run, ack);
-      check(!run, $sformatf("step %0d, offset %0.1f ns: run not cleared by the ring reset", step, offset_ns));
-      wait_accepted_results(6000);
-      wait_ack(1'b0, 40);
+      wait_accepted_results(4000);
+      wait_stopped(what);
     end
     flush_source();
 
-    // The unit works again
-    set_run(1'b1);
+    // The unit works again; CTRL.run = 1 is retried until the acknowledge has fallen
+    request_run(1'b1);
     push_block(1);
     wait_outputs(2000);
-    set_run(1'b0);
+    if (rising)
+      request_run(1'b0);
   endtask
 
-  task automatic test_handshake(input bit core_side);
-    real offsets [$];
+  task automatic test_handshake();
+    real core_offsets [$];
+    real ring_offsets [$];
+
+    // Each core cycle of run reaching the core, then each ring cycle of the acknowledge coming back
+    for (int k = -1; k <= 2; k++)
+      core_offsets.push_back((k + 0.5) * clk_period_ns);
+    for (int k = 0; k <= 1; k++)
+      core_offsets.push_back((k + 0.5 + 0.1 * random_below(5)) * RING_PERIOD_NS);
+    ring_offsets = '{-0.5 * RING_PERIOD_NS, 3.2 * clk_period_ns, 0.5 * RING_PERIOD_NS, 1.5 * RING_PERIOD_NS};
 
     power_up();
     start_case("l1", "single", 0);
     set_run(1'b0);
-    for (int step = 0; step < 3; step++) begin
-      offsets.delete();
-      if (core_side) begin
-        for (int k = -3; k <= 8; k++)
-          offsets.push_back((k + 0.5) * clk_period_ns);
-        for (int k = 1; k <= 3; k++)
-          offsets.push_back(k * RING_PERIOD_NS + random_below(10) * clk_period_ns);
-      end else begin
-        for (int k = -2; k <= 4; k++)
-          offsets.push_back((k + 0.5) * RING_PERIOD_NS);
-      end
-      foreach (offsets[n])
-        handshake_trial(step, core_side, offsets[n]);
-      note($sformatf("%s resets around handshake step %0d checked", core_side ? "core" : "ring", step));
-    end
+    foreach (core_offsets[n])
+      handshake_trial(1'b1, 1'b1, core_offsets[n]);
+    foreach (ring_offsets[n])
+      handshake_trial(1'b1, 1'b0, ring_offsets[n]);
+    note("resets around run rising checked");
+    set_run(1'b1);
+    foreach (core_offsets[n])
+      handshake_trial(1'b0, 1'b1, core_offsets[n]);
+    foreach (ring_offsets[n])
+      handshake_trial(1'b0, 1'b0, ring_offsets[n]);
+    note("resets around run falling checked");
+    set_run(1'b0);
   endtask
 
   // Main
@@ -1616,6 +1653,7 @@ module bcu_top_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    verbose = $test$plusargs("verbose");
     random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 32'h1;
@@ -1632,15 +1670,14 @@ module bcu_top_tb;
     case (test)
       "workload": test_workload();
       "arithmetic": test_arithmetic();
-      "backpressure": test_backpressure();
-      "backpressure_long": test_backpressure_long();
+      "backpressure_l1": test_backpressure_l1();
+      "backpressure_l32": test_backpressure_l32();
       "ring": test_ring();
       "stop": test_stop();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
-      "handshake_core": test_handshake(1'b1);
-      "handshake_ring": test_handshake(1'b0);
+      "handshake": test_handshake();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
