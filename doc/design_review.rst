@@ -3,7 +3,7 @@ Lagan-BCU design review
 
 The plan was reviewed before design work by engineers who had no part in it and had only the requirements and the plan. They worked concrete cases through it step by step and reported only faults that they could show with a failing case. The plan was then fixed as below. A second review of the fixed plan found five more faults (S1 to S5), which were fixed in the same way.
 
-Each row names the run of the top-level testbench that covers it (selected with ``+test=NAME``) or the check of the flow. The run names are those of the testbench as it stands, and this table is checked against it again when the testbench is complete.
+Each row names the run of the top-level testbench that covers it (selected with ``+test=NAME``) or the check of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +33,12 @@ Each row names the run of the top-level testbench that covers it (selected with 
      - A stall froze the read register just after a bank's last read was issued. The bank counted as done, a waiting beat overwrote it, and coefficient 15 at limb L-1 was read wrong on every tile.
      - serious
      - A bank becomes empty only when the read register has captured its last word, and a full bank counts as a block in progress for constant beats.
-     - ``backpressure`` (stalls at every phase of a block at L = 1 with a data or constant beat waiting)
+     - ``backpressure_l1`` (stalls at every phase of a block at L = 1 with a data or constant beat waiting)
    * - R5
      - The top node left ring reset at ring edge 2 and tile 0 at edge 4. A frame sent at edge 2 vanished, and the host waited for ever.
      - serious
      - Every node of a domain takes its reset from the end of the same register tree and leaves reset at the same edge. The interface gives the wait after each reset.
-     - ``core_reset``, ``ring_reset``, ``both_resets``, ``handshake_core`` and ``handshake_ring``, each with an access in the first cycle after the wait and frames sent during the reset
+     - ``core_reset``, ``ring_reset``, ``both_resets`` and ``handshake``, each with an access in the first cycle after the wait and frames sent during the reset
    * - R6
      - mu = floor(2^64 / p) is 33 bits for p = 2^32 - 5 and 34 bits for p = 2^30 + 3, so a 32-bit register made every quotient wrong.
      - serious
@@ -48,17 +48,17 @@ Each row names the run of the top-level testbench that covers it (selected with 
      - The job registers have no reset, so a beat before L was written could make ``in_ready`` unknown.
      - minor
      - Every control output depends on run until run is first set, and the configuration must be written before run.
-     - the four-state simulation of the reset (Icarus)
+     - the four-state simulation of the reset (Icarus), which is not yet in the repository, so R7 is not covered yet
    * - R8
      - The top's registers come to about 8,600 flops, and about 5,300 hold buffers at the SRAM inputs bring it near 25,000 cells against the planned 17,000.
      - minor
      - The size table shows the real count. The SRAM clock pins go on the register tree after clock tree synthesis.
-     - cell count of the first synthesis
+     - cell count of the first synthesis (runs/size.rst)
    * - R9
      - A 60 um spine gave an outline of 4.3:1, while the SRAMs need only 52 um.
      - minor
      - Spine about 52 um (46.8 um SRAMs with 2 um halos), outline about 750 by 167 um, 4.5:1.
-     - floorplan check in CI
+     - floorplan check (flow/checks/floorplan_check.py), run on the placed top in runs/bcu_top-place-2.rst, where the outline is 822.8 by 181.9 um because the tile is larger than planned
    * - S1
      - A datapath write sent one ring cycle behind CTRL.run = 1 passes the entry check, because run is still 0 there, and lands at its tile after run has taken effect at the return node.
      - serious
@@ -68,7 +68,7 @@ Each row names the run of the top-level testbench that covers it (selected with 
      - The stall was the registered ``out_ready``. A consumer that waits for ``out_valid`` before raising ``out_ready`` froze the pipeline before any beat reached the output, and the unit hung.
      - serious
      - The stall request is a beat waiting and not taken (``out_valid`` high and ``out_ready`` low).
-     - ``backpressure`` and ``stop`` (a consumer that waits for ``out_valid``)
+     - ``backpressure_l1``, ``backpressure_l32`` and ``stop`` (a consumer that waits for ``out_valid``)
    * - S3
      - A constant beat inside a block waited for the block to finish, while the rest of the block waited behind it, so the input port was blocked for good.
      - serious

@@ -6,7 +6,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The placed tile (95.1 by 63.5 um, M5 supply straps in red), from `make tile-place` at commit 7840074.
 
-**Status: not signed off.** Both levels are placed; neither is routed yet, and no whole `signoff run` has been made. The open items are listed below and in `signoff/pending` and `tb/pending`.
+**Status: not signed off.** Both levels are placed; neither is routed yet, and no whole `signoff run` has been made. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,12 +15,15 @@ The placed tile (95.1 by 63.5 um, M5 supply straps in red), from `make tile-plac
 | Core clock, setup at SS (tile, placed, ideal clock) | 1.0 GHz, WNS >= -50 ps | +77.9 ps, TNS 0 | runs/bcu_tile-place-1.rst, run 2, RTL of commit 8275b53 |
 | Accumulate loop, worst slack at SS (tile, placed) | one cycle | +375.9 ps | runs/bcu_tile-place-1.rst, run 2 |
 | SLVT share, tile | at most 25% | 14.6% placed, 19.0% synthesized | runs/bcu_tile-place-1.rst, run 2 |
-| Core clock, setup at SS (top, placed) | WNS >= -50 ps | see runs/bcu_top-place-2.rst | runs/bcu_top-place-2.rst |
+| Core clock, setup at SS (top, placed, estimated tile views) | WNS >= -50 ps | -379.5 ps, TNS -807.4 ps, all on the input and output handshakes | runs/bcu_top-place-2.rst, RTL of commit b5b8957 |
 | Tile utilization | 62% final | 55.0% after placement, core sized for 62% after a 12% growth that is assumed, not measured | runs/bcu_tile-place-1.rst |
 | Tile outline | about 86 x 57 um, 1.5:1 | 95.1 x 63.5 um, 1.50:1 | runs/bcu_tile-place-1.rst |
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench`, commit b5b8957 |
 | Latency | at most 20 cycles | 17 cycles by design, RTL assertion at 20 | doc/plan.rst, rtl/bcu_top.sv |
-| Bench on the RTL | every run passes | 10 of 11 runs pass, `ring_reset` fails | tb/pending |
+| Bench on the RTL | every run passes | 10 of 10 runs pass at both levels (the tile tested in place) | `signoff run --only bench`, commit fd7a8eb |
+| Mutants | 26 of 30 and 14 of 20 caught | not run in CI yet | see Open |
+| SLVT share, top | at most 25% | 7.5% placed | runs/bcu_top-place-2.rst |
+| Top outline | about 750 x 167 um | 822.8 x 181.9 um | runs/bcu_top-place-2.rst |
 | Cells, whole unit | about 385,000 | 16 x 22,204 + 26,732 = 381,996 at the first synthesis | runs/size.rst |
 | Routing, GDS, IR drop, DRC, LVS, hold with a built tree | sign-off | not run | signoff/pending |
 
@@ -59,4 +62,6 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 - The tile is 95.1 by 63.5 um against the planned 86 by 57 um, because its synthesized area (3,009 um2) already exceeds 62% of the planned core. The top grows with it.
 - OpenROAD's drop analysis of the tile gave about 2% against the tile's share of 1% (runs/bcu_tile-ir-1.rst), not yet judged by sign-off.
 - The two second stages of the reset synchronizers are asynchronous-reset flops with no scan twin and stay off the chains.
-- The bench's `ring_reset` run fails on a frame timing check, so mutants do not run yet (tb/pending).
+- The top misses setup by 380 ps after placement, on the handshakes behind the 400 ps port budgets: `in_ready` depends on `in_const` within the cycle, and `in_valid` reaches the sequencer's bank states across the spine. The RTL must register both handshakes at the edges (runs/bcu_top-place-2.rst).
+- Mutants are not in CI yet. The bench passed every run for the first time at commit fd7a8eb, and the mutant runs of both levels were started then; CI gets them once their time is known.
+- The four-state reset simulation, the scan shift simulation, coverage and flat timing are not written yet.
