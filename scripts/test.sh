@@ -32,9 +32,9 @@ step() {
 tile_results=build/bcu_tile/results/asap7/bcu_tile/base
 top_results=build/bcu_top/results/asap7/bcu_top/base
 
-# Function: lock, design and bench at both levels
-step tile_function signoff run signoff/bcu_tile.toml --only lock,design,bench --out "$out/tile_function"
-step top_function signoff run signoff/bcu_top.toml --only lock,design,bench --out "$out/top_function"
+# Function: lock, design, bench and mutants at both levels
+step tile_function signoff run signoff/bcu_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step top_function signoff run signoff/bcu_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 
 # The tile's flow through placement, with the flow's own checks of constraints, macros and supplies
 step tile_place make tile-place
