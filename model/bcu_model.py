@@ -285,6 +285,7 @@ def pack_output(results):
 
 def block_input_beats(block, limbs):
     """block[c][j] for 16 coefficients; returns 2L limb-major beats."""
+    assert len(block) == COEFFICIENTS
     beats = []
     for j in range(limbs):
         for group in (0, 1):

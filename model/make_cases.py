@@ -51,6 +51,7 @@ used_v = {}
 def write_config(name, config, note):
     # Correction words that no vector selects are left out to keep ring time short
     largest = used_v[id(config)]
+    assert largest <= config.largest_v()
     lines = [HEADER, f"// {note}",
              "// hop_address_data of the datapath registers the job reads: RECIP of its L limbs and CORR up",
              f"// to v = {largest}, the largest v of the vectors that use this configuration"]
@@ -151,13 +152,6 @@ def single_limb_boundary(config, v):
     y = -(-(v << 64) // recip)
     assert term(y, recip) >> 40 == v and term(y - 1, recip) >> 40 == v - 1
     return y
-
-
-def check_genuine(config, stream, block, values):
-    store = stream.store
-    for residues in block:
-        results, _ = model.coefficient_results(config, store, residues)
-        assert all(r < p for r, p in zip(results, config.targets))
 
 
 # Constant words
@@ -290,7 +284,7 @@ def case_extremes():
                "p - 1 and 2^32 - 1")
 
 
-def single_block(config, extra):
+def single_block(extra):
     block = list(extra)
     while len(block) < 16:
         block.append([rng.randrange(2**32)])
@@ -308,10 +302,10 @@ def case_single():
         y = single_limb_boundary(config, v)
         edges += [[y - 1], [y]]
     blocks = [
-        single_block(config, edges + [[model.MASK32], [0], [config.sources[0] - 1], [1]]),
-        single_block(config, []),
-        single_block(config, [[model.MASK32], [0]] * 3),
-        single_block(config, []),
+        single_block(edges + [[model.MASK32], [0], [config.sources[0] - 1], [1]]),
+        single_block([]),
+        single_block([[model.MASK32], [0]] * 3),
+        single_block([]),
     ]
     stream.segment()
     stream.constant_word(32, state_a)

@@ -32,6 +32,7 @@ module bcu_top_tb;
   localparam int ADDRESS_JOB = 'h40;
   localparam int ADDRESS_STATUS = 'h41;
   localparam int ADDRESS_MODULUS = 'h00;
+  localparam int ADDRESS_MU_LO = 'h01;
   localparam int ADDRESS_MU_HI = 'h02;
   localparam int ADDRESS_CORR = 'h20;
   localparam int ADDRESS_CTRL = 'h00;
@@ -388,6 +389,8 @@ module bcu_top_tb;
     ring_cycle++;
 
     // Returning frames
+    if (verbose && ring_out_valid)
+      $display("ring cycle %0d: frame %012h leaves the ring", ring_cycle, ring_out_data);
     if (ring_out_valid) begin
       if (ring_port_checks && !ring_rst_n) begin
         fail("ring_out_valid is 1 during the ring reset");
@@ -420,7 +423,9 @@ module bcu_top_tb;
         ring_in_data <= entry.frame;
         ring_entry_time[int'(entry.id)] = $realtime + RING_PERIOD_NS;
 
-        // Frames that enter during the ring reset or its wait are dropped
+        // Frames that enter during the ring reset must be dropped, during its wait they may be
+        if (verbose)
+          $display("ring cycle %0d: frame %0d %012h enters the ring", ring_cycle + 1, entry.id, entry.frame);
         if (!ring_rst_n || ring_cycle + 1 <= ring_release_cycle + RING_WAIT_CYCLES)
           ring_dropped_frame[ring_cycle + 1] = entry.frame;
         else
@@ -615,6 +620,12 @@ module bcu_top_tb;
 
   function automatic int register_key(input int hop, input int address);
     return hop * 256 + address;
+  endfunction
+
+  function automatic bit register_exists(input int hop, input int address);
+    if (hop == 0)
+      return address <= ADDRESS_STATUS;
+    return address <= ADDRESS_MU_HI || (address >= ADDRESS_CORR && address < ADDRESS_CORR + 32);
   endfunction
 
   function automatic logic [31:0] register_mask(input int hop, input int address);
@@ -936,7 +947,7 @@ module bcu_top_tb;
                     shadow[register_key(hop, address)]));
   endtask
 
-  // Reads sent during a ring reset and its wait, one each ring cycle; none may return
+  // Reads sent during a ring reset and its wait, one each ring cycle; only those of the wait may return
   task automatic reads_during_ring_reset();
     int id;
     while (ring_rst_n == 1'b1)
@@ -1127,9 +1138,11 @@ module bcu_top_tb;
   endtask
 
   task automatic test_ring();
-    int          unknown_hops [8] = '{0, 0, 5, 5, RETURN_HOP, RETURN_HOP + 3, 5, 0};
-    int          unknown_addresses [8] = '{'h42, 'h80, 'h03, 'h40, 'h01, 'h00, 'h10, 'h60};
-    bit          unknown_writes [8] = '{0, 0, 0, 0, 0, 0, 1, 1};
+    int          unknown_hops [$];
+    int          unknown_addresses [$];
+    int          odd_hops [8] = '{0, 0, 5, 5, RETURN_HOP, RETURN_HOP + 3, 5, 0};
+    int          odd_addresses [8] = '{'h42, 'h80, 'h03, 'h40, 'h01, 'h00, 'h10, 'h60};
+    bit          odd_writes [8] = '{0, 0, 0, 0, 0, 0, 1, 1};
     int          running_hops [$] = '{7, 0, 0, 1, NUM_TILES};
     int          running_addresses [$] = '{ADDRESS_MODULUS, 1, ADDRESS_JOB, ADDRESS_CORR + 1, ADDRESS_MU_HI};
     logic [31:0] original;
@@ -1144,6 +1157,73 @@ module bcu_top_tb;
     send_config("l2");
     read_back_config("l2", 1);
     note("configuration read back");
+
+    // Every RECIP word and every table word of the far tile, each with its own value
+    ids.delete();
+    for (int j = 0; j < 32; j++) begin
+      ring_issue(1'b1, 0, j, 32'h5000_0000 + 32'h0101_0101 * j, id);
+      ids.push_back(id);
+      ring_issue(1'b1, 0, ADDRESS_RECIP_HI + j, 32'(j), id);
+      ids.push_back(id);
+      ring_issue(1'b1, NUM_TILES, ADDRESS_CORR + j, 32'h0100_0000 * j + 32'h0003_0005, id);
+      ids.push_back(id);
+    end
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      check(!response[45], "RECIP or CORR write refused while stopped");
+    end
+    for (int j = 0; j < 32; j++) begin
+      shadow_store(0, j, 32'h5000_0000 + 32'h0101_0101 * j);
+      shadow_store(0, ADDRESS_RECIP_HI + j, 32'(j));
+      shadow_store(NUM_TILES, ADDRESS_CORR + j, 32'h0100_0000 * j + 32'h0003_0005);
+    end
+
+    // Addresses one bit away from a register's return an error and change nothing
+    ids.delete();
+    unknown_hops.delete();
+    unknown_addresses.delete();
+    for (int hop = 0; hop <= NUM_TILES; hop += NUM_TILES) begin
+      for (int address = 0; address < 256; address++) begin
+        bit known = register_exists(hop, address);
+        bit near = 1'b0;
+        for (int b = 0; b < 8; b++)
+          near |= register_exists(hop, address ^ (1 << b));
+        if (!known && near) begin
+          ring_issue(address % 4 == 3, hop, address, 32'hffff_ffff, id);
+          ids.push_back(id);
+          unknown_hops.push_back(hop);
+          unknown_addresses.push_back(address);
+        end
+      end
+    end
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      check(response[45], $sformatf("access to address %02h of hop %0d returned no error", unknown_addresses[n],
+                                    unknown_hops[n]));
+    end
+    begin
+      int hops [$];
+      int addresses [$];
+      for (int j = 0; j < 32; j++) begin
+        hops.push_back(0);
+        addresses.push_back(j);
+        hops.push_back(0);
+        addresses.push_back(ADDRESS_RECIP_HI + j);
+        hops.push_back(NUM_TILES);
+        addresses.push_back(ADDRESS_CORR + j);
+      end
+      hops.push_back(NUM_TILES);
+      addresses.push_back(ADDRESS_MODULUS);
+      hops.push_back(NUM_TILES);
+      addresses.push_back(ADDRESS_MU_LO);
+      hops.push_back(NUM_TILES);
+      addresses.push_back(ADDRESS_MU_HI);
+      hops.push_back(0);
+      addresses.push_back(ADDRESS_JOB);
+      expect_registers(hops, addresses, "every RECIP and table word");
+    end
+    send_config("l2");
+    note("every register and unknown address checked");
 
     // Unused bits read 0
     ids.delete();
@@ -1167,13 +1247,13 @@ module bcu_top_tb;
 
     // Unknown addresses and hops
     ids.delete();
-    foreach (unknown_hops[n]) begin
-      ring_issue(unknown_writes[n], unknown_hops[n], unknown_addresses[n], 32'h5a5a_0f0f, id);
+    foreach (odd_hops[n]) begin
+      ring_issue(odd_writes[n], odd_hops[n], odd_addresses[n], 32'h5a5a_0f0f, id);
       ids.push_back(id);
     end
     foreach (ids[n]) begin
       ring_result(ids[n], response);
-      check(response[45], $sformatf("access to hop %0d address %02h returned no error", unknown_hops[n], unknown_addresses[n]));
+      check(response[45], $sformatf("access to hop %0d address %02h returned no error", odd_hops[n], odd_addresses[n]));
     end
     expect_registers('{5, 0}, '{ADDRESS_MODULUS, ADDRESS_RECIP_HI}, "after unknown writes");
 
@@ -1469,7 +1549,7 @@ module bcu_top_tb;
     power_up();
     start_case("l3", "stop", 0);
 
-    // In the middle of a block: frames during the reset and its wait are dropped
+    // In the middle of a block, with frames sent during the reset and its wait
     sink_mode = READY_RANDOM;
     source_gap_percent = 70;
     repeat (4) push_segment(1);

@@ -20,9 +20,9 @@ The placed tile (95.1 by 63.5 um, M5 supply straps in red), from `make tile-plac
 | Tile outline | about 86 x 57 um, 1.5:1 | 95.1 x 63.5 um, 1.50:1 | runs/bcu_tile-place-1.rst |
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench`, commit b5b8957 |
 | Latency | at most 20 cycles | 17 cycles by design, RTL assertion at 20 | doc/plan.rst, rtl/bcu_top.sv |
-| Bench on the RTL | every run passes | 10 of 10 runs pass at both levels (the tile tested in place) | `signoff run --only bench`, commit fd7a8eb |
-| Mutants, top | 85% of 30 and 70% of 20 caught | 25 of 30 (83.3%), control logic passed | `signoff run --only mutants`, commit fd7a8eb, signoff/pending |
-| Mutants, tile | 85% of 30 and 70% of 20 caught | 23 of 30 (76.7%), control logic passed | `signoff run --only mutants`, commit fd7a8eb, signoff/pending |
+| Bench on the RTL | every run passes, under 40 s | 10 of 10 runs pass at both levels (the tile tested in place), 32.8 s of simulation | `signoff run --only bench`, this commit's bench |
+| Mutants, top | 85% of 30 and 70% of 20 caught | 25 of 30 (83.3%), control logic passed | `signoff run --only mutants`, this commit's bench, signoff/pending |
+| Mutants, tile | 85% of 30 and 70% of 20 caught | 26 of 30 (86.7%), 18 of 20 in control logic | `signoff run --only mutants`, this commit's bench |
 | SLVT share, top | at most 25% | 7.5% placed | runs/bcu_top-place-2.rst |
 | Top outline | about 750 x 167 um | 822.8 x 181.9 um | runs/bcu_top-place-2.rst |
 | Cells, whole unit | about 385,000 | 16 x 22,204 + 26,732 = 381,996 at the first synthesis | runs/size.rst |
@@ -64,5 +64,5 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 - OpenROAD's drop analysis of the tile gave about 2% against the tile's share of 1% (runs/bcu_tile-ir-1.rst), not yet judged by sign-off.
 - The two second stages of the reset synchronizers are asynchronous-reset flops with no scan twin and stay off the chains.
 - The top misses setup by 380 ps after placement, on the handshakes behind the 400 ps port budgets: `in_ready` depends on `in_const` within the cycle, and `in_valid` reaches the sequencer's bank states across the spine. The RTL must register both handshakes at the edges (runs/bcu_top-place-2.rst).
-- Mutants run in CI from commit fd7a8eb on, the first whose bench passed every run, and miss the bar at both levels (signoff/pending). The survivors need better tests, chiefly a read-back of every CORR and RECIP word and vectors that reach more carry-tree bits.
+- Mutants run in CI from commit fd7a8eb on, the first whose bench passed every run. The tile meets the bar; the top catches 25 of 30 against 26 (signoff/pending). Its survivors need better tests, chiefly a read-back of every tile's whole CORR table and a JOB address just past the register.
 - The four-state reset simulation, the scan shift simulation, coverage and flat timing are not written yet.
