@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets +seed=7",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=constant_reset"
     ]
   },
   "spec": "doc/plan.rst",

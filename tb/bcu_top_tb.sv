@@ -200,9 +200,11 @@ module bcu_top_tb;
   beat_t        source_queue [$];
   logic [511:0] block_expect_queue [$];
   string        block_label_queue [$];
+  int           block_probe_queue [$];
   logic [511:0] expect_queue [$];
   string        expect_label_queue [$];
   int           expect_block_queue [$];
+  int           expect_probe_queue [$];
 
   bit          source_presenting = 1'b0;
   bit          source_flush_request = 1'b0;
@@ -274,6 +276,7 @@ module bcu_top_tb;
     int           since_release;
     bit           accepted;
     bit           taken;
+    int           probe;
 
     cycle++;
     since_release = cycle - core_release_cycle;
@@ -321,6 +324,7 @@ module bcu_top_tb;
               expect_queue.push_back(block_expect_queue.pop_front());
               expect_label_queue.push_back(block_label_queue.pop_front());
               expect_block_queue.push_back(fill_block);
+              expect_probe_queue.push_back(block_probe_queue.pop_front());
             end
           end
           in_block_beats++;
@@ -343,7 +347,10 @@ module bcu_top_tb;
         expected = expect_queue.pop_front();
         label = expect_label_queue.pop_front();
         block = expect_block_queue.pop_front();
-        if (out_data !== expected)
+        probe = expect_probe_queue.pop_front();
+        if (probe >= 0)
+          check_probe(probe, out_data, label);
+        else if (out_data !== expected)
           report_mismatch(label, expected, out_data);
 
         // A bank is read only once its whole block has been taken from the input stage
@@ -373,6 +380,7 @@ module bcu_top_tb;
       source_queue.delete();
       block_expect_queue.delete();
       block_label_queue.delete();
+      block_probe_queue.delete();
       source_presenting = 1'b0;
       source_flush_request = 1'b0;
       in_block_beats = 0;
@@ -594,6 +602,7 @@ module bcu_top_tb;
         for (int c = 0; c < 16; c++) begin
           block_expect_queue.push_back(expect_memory[16 * block + c]);
           block_label_queue.push_back($sformatf("case %s block %0d coefficient %0d", case_name, block, c));
+          block_probe_queue.push_back(-1);
         end
       end
     end
@@ -615,6 +624,113 @@ module bcu_top_tb;
     source_flush_request = 1'b1;
     while (source_flush_request)
       @(posedge clk);
+  endtask
+
+  // Constant store as the bench expects it, one entry for each half word (in_addr). A half word whose beat
+  // met a core reset is open: it may hold its old value or the beat's, until a probe shows which.
+
+  localparam int HALF_WORDS = 128;
+  localparam int PROBE_SHIFT = 15;
+  localparam int FACTOR_LIMIT = 1 << (PROBE_SHIFT - 1);
+
+  logic [255:0] store_value [HALF_WORDS];
+  logic [255:0] store_offered [HALF_WORDS];
+  bit           store_open [HALF_WORDS];
+  string        store_beat [HALF_WORDS];
+  int           store_written = 0;
+  int           store_dropped = 0;
+
+  function automatic logic [255:0] probe_factors();
+    logic [255:0] value;
+    for (int k = 0; k < 8; k++)
+      value[32 * k +: 32] = 32'(random_below(FACTOR_LIMIT));
+    return value;
+  endfunction
+
+  // Differs from old in every lane, so that a beat written in part shows
+  function automatic logic [255:0] other_factors(input logic [255:0] old);
+    logic [255:0] value;
+    for (int k = 0; k < 8; k++)
+      value[32 * k +: 32] = (old[32 * k +: 32] + 32'(1 + random_below(FACTOR_LIMIT - 1))) % FACTOR_LIMIT;
+    return value;
+  endfunction
+
+  task automatic push_constant(input int half_word, input logic [255:0] data);
+    beat_t item = '0;
+    item.is_const = 1'b1;
+    item.address = 7'(half_word);
+    item.data = data;
+    source_queue.push_back(item);
+  endtask
+
+  // Coefficient c of a probe block has residue 1 in limb a = c mod L, 2^15 in limb (a + L/2) mod L and 0 in
+  // the others. With every factor below 2^14 and CORR[0] = 0, v is 0 and tile i returns f[a] + 2^15 f[b]
+  // unreduced, so each half word of both limbs can be read back whole.
+  function automatic int probe_limb(input int coefficient, input int limbs, input bit upper);
+    return upper ? (coefficient % limbs + limbs / 2) % limbs : coefficient % limbs;
+  endfunction
+
+  task automatic push_probe(input int set, input int limbs);
+    beat_t item;
+    check(limbs >= 2, "a probe block needs two limbs at least");
+    for (int j = 0; j < limbs; j++) begin
+      for (int g = 0; g < 2; g++) begin
+        item = '0;
+        item.first = j == 0 && g == 0;
+        item.limbs = 6'(limbs);
+        for (int k = 0; k < 8; k++) begin
+          if (j == probe_limb(8 * g + k, limbs, 1'b0))
+            item.data[32 * k +: 32] = 32'd1;
+          else if (j == probe_limb(8 * g + k, limbs, 1'b1))
+            item.data[32 * k +: 32] = 32'd1 << PROBE_SHIFT;
+        end
+        source_queue.push_back(item);
+      end
+    end
+    for (int c = 0; c < 16; c++) begin
+      block_expect_queue.push_back('0);
+      block_label_queue.push_back($sformatf("probe of set %0d at L = %0d coefficient %0d", set, limbs, c));
+      block_probe_queue.push_back((set << 16) | (limbs << 8) | c);
+    end
+  endtask
+
+  task automatic observe_half_word(input int half_word, input logic [255:0] seen, input string label);
+    string where = $sformatf("%s: word %0d half %0d", label, half_word / 2, half_word % 2);
+    if (seen === store_value[half_word]) begin
+      if (store_open[half_word]) begin
+        store_open[half_word] = 1'b0;
+        store_dropped++;
+        note($sformatf("%s was dropped", store_beat[half_word]));
+      end
+    end else if (store_open[half_word] && seen === store_offered[half_word]) begin
+      store_value[half_word] = seen;
+      store_open[half_word] = 1'b0;
+      store_written++;
+      note($sformatf("%s was written", store_beat[half_word]));
+    end else if (store_open[half_word]) begin
+      fail($sformatf("%s reads %h, neither its old value %h nor the beat of %s, %h", where, seen,
+                     store_value[half_word], store_beat[half_word], store_offered[half_word]));
+    end else begin
+      fail($sformatf("%s reads %h, expected %h", where, seen, store_value[half_word]));
+    end
+  endtask
+
+  task automatic check_probe(input int code, input logic [511:0] seen, input string label);
+    int           set = code >> 16;
+    int           limbs = (code >> 8) & 'hff;
+    int           coefficient = code & 'hff;
+    logic [255:0] field;
+    for (int upper = 0; upper < 2; upper++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (upper == 1)
+            field[32 * k +: 32] = seen[32 * (8 * half + k) +: 32] >> PROBE_SHIFT;
+          else
+            field[32 * k +: 32] = seen[32 * (8 * half + k) +: 32] & ((32'd1 << PROBE_SHIFT) - 1);
+        end
+        observe_half_word(2 * (32 * set + probe_limb(coefficient, limbs, 1'(upper))) + half, field, label);
+      end
+    end
   endtask
 
   // Core side waits
@@ -846,8 +962,9 @@ module bcu_top_tb;
     check(count > 0, $sformatf("configuration %s is empty", name));
   endtask
 
-  // Writes only the registers whose value differs from what was last written
-  task automatic send_config(input string name);
+  // Writes only the registers whose value differs from what was last written, and of each tile's table
+  // only the first table_words words
+  task automatic send_config(input string name, input int table_words = 32);
     int          count;
     int          ids [$];
     int          keys [$];
@@ -861,6 +978,8 @@ module bcu_top_tb;
       hop = int'(ring_memory[i][44:40]);
       address = int'(ring_memory[i][39:32]);
       data = ring_memory[i][31:0];
+      if (hop >= 1 && hop <= NUM_TILES && address >= ADDRESS_CORR + table_words)
+        continue;
       if (!shadow.exists(register_key(hop, address)) || shadow[register_key(hop, address)] !== (data & register_mask(hop, address))) begin
         ring_issue(1'b1, hop, address, data, id);
         ids.push_back(id);
@@ -980,14 +1099,16 @@ module bcu_top_tb;
 
   // Resets
 
-  task automatic core_reset_assert();
-    @(negedge clk);
+  task automatic core_reset_assert(input bit aligned = 1'b1);
+    if (aligned)
+      @(negedge clk);
     rst_n = 1'b0;
 
     // Blocks in flight and the beats waiting in the input stage are dropped
     expect_queue.delete();
     expect_label_queue.delete();
     expect_block_queue.delete();
+    expect_probe_queue.delete();
     taken_floor = accepted_beats;
     in_block_beats = 0;
     hold_pending = 1'b0;
@@ -1928,6 +2049,185 @@ module bcu_top_tb;
     set_run(1'b0);
   endtask
 
+  // Constant beats met by a core reset. Each trial offers its own half words of the ModDown set with new
+  // values, while the blocks in between probe the ModUp set. When rst_n falls, the beats that the port has
+  // accepted and the one on the port may be written whole or dropped. Beats not yet offered and every other
+  // word keep their values. Probes of both whole sets at the end tell which.
+
+  int           trial_next = 0;
+  int           trial_words [$];
+  logic [255:0] trial_data [$];
+  int           trial_accepted_before = 0;
+  int           take_delay = -1;
+
+  task automatic offer_trial_constants(input string trial, input int count);
+    int half_word;
+    check(trial_words.size() == 0, "trial constants still outstanding");
+    trial_accepted_before = constants_accepted;
+    for (int n = 0; n < count; n++) begin
+      half_word = HALF_WORDS / 2 + (trial_next * 37) % (HALF_WORDS / 2);
+      trial_next++;
+      store_offered[half_word] = other_factors(store_value[half_word]);
+      store_beat[half_word] = $sformatf("%s, beat %0d (word %0d half %0d)", trial, n, half_word / 2,
+                                        half_word % 2);
+      trial_words.push_back(half_word);
+      trial_data.push_back(store_offered[half_word]);
+      push_constant(half_word, store_offered[half_word]);
+    end
+  endtask
+
+  // Without a reset every beat is written
+  task automatic close_trial_constants(input string trial);
+    check(constants_accepted - trial_accepted_before == trial_words.size(),
+          $sformatf("%s: %0d of %0d constant beats accepted", trial, constants_accepted - trial_accepted_before,
+                    trial_words.size()));
+    foreach (trial_words[n])
+      store_value[trial_words[n]] = trial_data[n];
+    trial_words.delete();
+    trial_data.delete();
+  endtask
+
+  // Called in the cycle in which rst_n falls, before the next edge
+  task automatic open_trial_constants(input string trial, input bit ready_before);
+    int accepted = constants_accepted - trial_accepted_before;
+    int offered = accepted + (source_presenting && accepted < trial_words.size() ? 1 : 0);
+    note($sformatf("%s: rst_n fell with %0d of its constant beats accepted%s and in_ready %0d just before", trial,
+                   accepted, offered > accepted ? " and one on the port" : "", ready_before));
+    for (int n = 0; n < offered; n++)
+      store_open[trial_words[n]] = 1'b1;
+    trial_words.delete();
+    trial_data.delete();
+  endtask
+
+  task automatic constant_reset_tail();
+    flush_source();
+    repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+    core_reset_release();
+    sink_mode = READY_HIGH;
+  endtask
+
+  // A block of L = 4 held at the output, with four constant beats behind it: A waits at the head of the
+  // input stage, B behind it, and C is on the port. Run is cleared while the block is held, so that after
+  // the reset the core needs only run = 1 again. On release, A is taken once the broadcast root has the
+  // block's last factors. The calibration measures that edge from in_ready without a reset, and later
+  // trials let rst_n fall offset edges from it; hold resets the core while the block is still held.
+  task automatic constant_wait_trial(input string trial, input bit calibrate, input bit hold, input int offset);
+    int accepted_before;
+    int release_cycle;
+    int waited = 0;
+    bit ready_before;
+
+    wait_core_wait();
+    request_run(1'b1);
+    sink_mode = READY_LOW;
+    accepted_before = accepted_beats;
+    push_probe(0, 4);
+    offer_trial_constants(trial, 4);
+    while (!(accepted_beats == accepted_before + 10 && !in_ready) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(accepted_beats == accepted_before + 10 && !in_ready,
+          $sformatf("%s: A and B do not wait in the input stage behind the held block", trial));
+    request_run(1'b0);
+
+    // The sweep needs A to wait until the output is released
+    @(negedge clk);
+    check(accepted_beats == accepted_before + 10 && !in_ready,
+          $sformatf("%s: A was taken while the block was held", trial));
+    if (hold) begin
+      open_trial_constants(trial, in_ready);
+      core_reset_assert(1'b0);
+      constant_reset_tail();
+      return;
+    end
+
+    release_cycle = cycle;
+    sink_mode = READY_HIGH;
+    if (calibrate) begin
+      waited = 0;
+      while (!in_ready && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      take_delay = cycle - release_cycle;
+      note($sformatf("%s: A taken at edge %0d after the release", trial, take_delay));
+      check(take_delay >= 4, $sformatf("%s: A taken %0d edges after the release, too soon for the sweep", trial,
+                                       take_delay));
+      wait_outputs(2000);
+      close_trial_constants(trial);
+      return;
+    end
+
+    // rst_n falls before edge release_cycle + take_delay + offset
+    while (cycle < release_cycle + take_delay + offset - 1)
+      @(negedge clk);
+    ready_before = in_ready;
+    open_trial_constants(trial, ready_before);
+    core_reset_assert(1'b0);
+    constant_reset_tail();
+  endtask
+
+  // Four constant beats offered to an idle core from the first cycle after a core reset's wait. rst_n falls
+  // after the port has accepted the given number of them, with the next one on the port.
+  task automatic constant_port_trial(input string trial, input int accepted);
+    check(source_queue.size() == 0 && !source_presenting, "source busy at the end of the core reset");
+    while (cycle < core_release_cycle + CORE_WAIT_CYCLES - 1)
+      @(negedge clk);
+    offer_trial_constants(trial, 4);
+    while (cycle < core_release_cycle + CORE_WAIT_CYCLES + accepted) begin
+      @(negedge clk);
+      if (cycle == core_release_cycle + CORE_WAIT_CYCLES + 1)
+        check(last_accept_cycle == cycle, $sformatf("%s: the first beat after the core reset was not accepted at edge %0d",
+                                                    trial, CORE_WAIT_CYCLES + 1));
+    end
+    open_trial_constants(trial, in_ready);
+    core_reset_assert(1'b0);
+    constant_reset_tail();
+  endtask
+
+  task automatic test_constant_reset();
+    int offsets [5] = '{-2, -1, 0, 1, 2};
+
+    power_up();
+    send_config("l32_up", 1);
+    for (int i = 0; i < NUM_TILES; i++)
+      check(shadow[register_key(1 + i, ADDRESS_CORR)] == 0, "the probe needs CORR[0] = 0");
+    expect_write(0, ADDRESS_JOB, 32'h0000_0003, 1'b0, "JOB of the trials");
+
+    // Every half word with its own value
+    for (int half_word = 0; half_word < HALF_WORDS; half_word++) begin
+      store_value[half_word] = probe_factors();
+      store_open[half_word] = 1'b0;
+      push_constant(half_word, store_value[half_word]);
+    end
+    wait_source_empty(400);
+
+    constant_wait_trial("calibration", 1'b1, 1'b0, 0);
+    constant_wait_trial("reset while held", 1'b0, 1'b1, 0);
+    foreach (offsets[n])
+      constant_wait_trial($sformatf("reset at edge %0d of the take", offsets[n]), 1'b0, 1'b0, offsets[n]);
+    note("constant beats waiting behind a block checked");
+
+    for (int accepted = 0; accepted < 3; accepted++)
+      constant_port_trial($sformatf("idle core, reset after %0d accepted", accepted), accepted);
+
+    // Both sets read back whole
+    wait_core_wait();
+    expect_write(0, ADDRESS_JOB, 32'h0000_001f, 1'b0, "JOB of the probe of the ModUp set");
+    request_run(1'b1);
+    push_probe(0, 32);
+    wait_outputs(4000);
+    set_run(1'b0);
+    expect_write(0, ADDRESS_JOB, 32'h0000_011f, 1'b0, "JOB of the probe of the ModDown set");
+    request_run(1'b1);
+    push_probe(1, 32);
+    wait_outputs(4000);
+    foreach (store_open[n])
+      check(!store_open[n], $sformatf("half word %0d was never probed", n));
+    note($sformatf("constant beats met by a core reset: %0d written, %0d dropped", store_written, store_dropped));
+  endtask
+
   // Main
 
   string test = "";
@@ -1964,6 +2264,7 @@ module bcu_top_tb;
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
       "handshake": test_handshake();
+      "constant_reset": test_constant_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
