@@ -16,6 +16,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
+# The ECO stage of a routed level: extraction in a session of its own, then the repair on its parasitics
+eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
+	$(call orfs,$(1)) ECO_SDC=$(CURDIR)/flow/$(1)/$(1).sdc run \
+	RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # A level's checks, in one mode, by the flow's own environment
 check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if $(filter 3_%,$(2)),0,1) \
 	$(call orfs,$(1)) run \
@@ -53,8 +58,7 @@ tile-route: tile-cts
 	$(MAKE) --no-print-directory $(call results,bcu_tile)/5_route.odb
 
 $(call results,bcu_tile)/5_route.odb: $(call results,bcu_tile)/5_3_fillcell.odb
-	$(call orfs,bcu_tile) run RUN_SCRIPT=$(CURDIR)/flow/bcu_tile/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(call orfs,bcu_tile) run RUN_SCRIPT=$(CURDIR)/flow/bcu_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call eco,bcu_tile)
 
 tile-final: tile-route
 	$(call orfs,bcu_tile) finish
@@ -118,8 +122,13 @@ top-cts: top-place
 	$(call check,bcu_top,4_cts.odb,func)
 	$(call check,bcu_top,4_cts.odb,shift)
 
+# Global and detailed routing with the flow's antenna and hold repair, then the ECO stage on the routed top
 top-route: top-cts
-	$(call orfs,bcu_top) route
+	$(call orfs,bcu_top) $(call results,bcu_top)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory $(call results,bcu_top)/5_route.odb
+
+$(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_3_fillcell.odb
+	$(call eco,bcu_top)
 
 top-final: top-route
 	$(call orfs,bcu_top) finish

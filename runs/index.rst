@@ -24,10 +24,13 @@ bcu_top place 6   placement   -28.2     -43.9     -5.2       0.10         n/a  5
 bcu_top place 7   placement   -307.0    -347.0    -18.2      0.10         n/a  5,580 um2  bcu_top-place-5.rst
 bcu_top place 8   placement   +101.8    0         -19.4      0.10         n/a  5,571 um2  bcu_top-place-5.rst
 bcu_top cts 3     clock tree  +1.1      0         -179.3     n/a          n/a  n/a        bcu_top-cts-2.rst
+bcu_top cts 4     clock tree  stopped   n/a       n/a        n/a          n/a  n/a        bcu_top-cts-3.rst
+bcu_top cts 5     clock tree  -18.6     -20.8     -6.6       n/a          n/a  6,849 um2  bcu_top-cts-3.rst
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
 on the SRAM's typical-only view, so they are estimates. Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
 flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-check-1.rst (the floorplan check),
 four_state-1.rst (the four-state reset simulation), scan_shift-1.rst (the scan shift simulation), bench-1.rst
-(the bench brought to the input stage, and the mutants of both levels).
+(the bench brought to the input stage, and the mutants of both levels), bench-2.rst (the bench's core reset
+with constant beats in flight).

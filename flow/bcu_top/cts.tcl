@@ -1,19 +1,46 @@
-# After the tree: SRAM clocks on the register tree, port budgets from the tree's mean arrival, then setup
-# and hold repair at both corners
+# After the tree: SRAM clocks on the register branches, latencies balanced against the tiles' own registers,
+# port budgets from the tree's mean arrival, then setup and hold repair at both corners
 
-# Each SRAM joins the leaf net of the core clock's register tree whose buffer is nearest its clock pin
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock pins of registers and clock gates below a net, through the tree's buffers (not its dummy loads)
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } elseif {[string match ICG* [$master getName]] || (![$master isBlock] && [get_property [sta_pin $iterm] is_register_clock])} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Each SRAM joins the leaf net of its clock's register branches whose buffer is nearest its clock pin
 foreach pin $::sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best_net ""
   set best_distance 1e12
   foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] ne "CLOCK" || ![string match "clknet_*_clk_regs" $name] || [string match "*ring_clk*" $name]} {
+    if {[$net getSigType] ne "CLOCK" || ![string match "*clk_registers_*" [$net getName]] || [string match "*ring_clk*" [$net getName]]} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set leaf 1
@@ -38,7 +65,7 @@ foreach pin $::sram_clock_pins {
     }
   }
   if {$best_net eq ""} {
-    error "No leaf net of the register tree found for [[$pin getInst] getName]"
+    error "No leaf net of the register branches found for [[$pin getInst] getName]"
   }
   $pin connect $best_net
   puts "[[$pin getInst] getName]/clk on [$best_net getName], [expr {$best_distance / 1000.0}] um from its buffer"
@@ -47,8 +74,141 @@ foreach pin $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# The tile's insertion delay at the slow corner, between the shortest and longest clock tree paths of its view
+proc tile_insertion {clock} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[string match *bcu_tile* $lib]} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      set start [string first "pin(\"$clock\")" $text]
+      set values {}
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first $type $text $start]
+        if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+          error "No $type of $clock in $lib"
+        }
+        lappend values $value
+      }
+      return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+    }
+  }
+  error "No slow view of the tile in SLOW_LIB_FILES"
+}
+
+# Balancing groups of each clock: a column's two tiles (pin arrival plus the tile's insertion), its plain
+# registers, and each clock gate's registers. Each group's insertion point is the pin that a delay chain goes
+# in front of. The slow corner's mean arrival is used, since the fast corner scales with it.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [sta_pin $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_groups {clock} {
+  upvar 1 block block
+  set groups {}
+  set insertion [tile_insertion $clock]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp "^${clock}_trunk_(\\d+)_\\1_out\$" $name -> column]} {
+      set tiles {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          lappend tiles $iterm
+        }
+      }
+      lappend groups [list "$clock tiles $column" $tiles $tiles $insertion]
+    } elseif {[regexp "^${clock}_registers_(\\d+)\$" $name -> column]} {
+      set head [[$net getFirstOutput] getInst]
+      lappend groups [list "$clock registers $column" [list [$head findITerm A]] [clock_sinks $net] 0]
+    } elseif {[regexp "^${clock}_gates_(\\d+)\$" $name]} {
+      foreach pin [clock_sinks $net] {
+        set gate [$pin getInst]
+        set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+        lappend groups [list "$clock gate [$gate getName]" [list $pin] $sinks 0]
+      }
+    }
+  }
+  return $groups
+}
+
+# Each group gets buffers in front of its insertion point until its mean arrival is within half a buffer of
+# the latest group's. A column's tiles first get a strong buffer between their pins, which takes their load
+# off the tap, so that the taps' delays are settled before the groups are measured. Each round aims a fifth
+# short of the latest group and the next one measures again, since the buffers change the loads upstream.
+set balance_step 17.5
+proc insert_before {points master clock} {
+  upvar 1 block block dbu dbu
+  set x 0
+  set y 0
+  foreach point $points {
+    lassign [$point getAvgXY] found point_x point_y
+    set x [expr {$x + $point_x / [llength $points]}]
+    set y [expr {$y + $point_y / [llength $points]}]
+  }
+  set name "clock_balance_${clock}_"
+  set buffer [insert_buffer -buffer_cell $master -load_pins [lmap point $points {sta_pin $point}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name "${name}_net"]
+  return [list [[sta::sta_to_db_inst $buffer] findITerm A]]
+}
+
+foreach clock {clk ring_clk} {
+  set groups [balance_groups $clock]
+  array unset added
+  set index 0
+  foreach group $groups {
+    lassign $group label points sinks offset
+    set added($label) 0
+    if {$offset > 0} {
+      lset groups $index 1 [insert_before $points BUFx12f_ASAP7_75t_L $clock]
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  for {set round 0} {$round < 5} {incr round} {
+    set means {}
+    foreach group $groups {
+      lassign $group label points sinks offset
+      lappend means [expr {[mean_arrival $sinks] + $offset}]
+    }
+    set target [tcl::mathfunc::max {*}$means]
+    set inserted 0
+    set index 0
+    foreach group $groups mean $means {
+      lassign $group label points sinks offset
+      set count [expr {int(floor(($target - $mean) / $balance_step * ($round == 0 ? 0.8 : 1.0) + 0.5))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set points [insert_before $points BUFx2_ASAP7_75t_L $clock]
+      }
+      if {$count > 0} {
+        incr added($label) $count
+        incr inserted $count
+        lset groups $index 1 $points
+      }
+      incr index
+    }
+    puts [format "%s balance round %d: latest group %.1f ps, earliest %.1f ps, %d buffers" $clock $round $target \
+      [tcl::mathfunc::min {*}$means] $inserted]
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach group $groups {
+    lassign $group label points sinks offset
+    puts [format "  %-60s %7.1f ps over %4d sinks, %2d buffers" $label [expr {[mean_arrival $sinks] + $offset}] [llength $sinks] $added($label)]
+  }
+}
+
 report_clock_skew
-repair_timing_helper
+
+# The clock gates' copies lengthened their enable nets along the spine
+repair_design
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,4 @@
-# Last timing violations of the routed tile, timed on its extracted parasitics and repaired in place
+# Last timing violations of a routed level, timed on its extracted parasitics and repaired in place
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -11,9 +11,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract.spef
 }
 
-# The constraints as sign-off reads them, with the port budgets from the routed tree's mean arrival
+# The constraints as sign-off reads them, with the port budgets from the routed tree's mean arrival. The
+# flow has unset SDC_FILE by now, so the level's SDC comes as ECO_SDC.
 set ::clock_tree_built 1
-source $::env(TILE_SDC)
+source $::env(ECO_SDC)
 
 proc eco_report {} {
     foreach corner $::env(CORNERS) {

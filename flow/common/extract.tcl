@@ -1,4 +1,4 @@
-# Parasitics of the routed tile, in a session of their own: extraction drops the router's patches from the
+# Parasitics of a routed level, in a session of their own: extraction drops the router's patches from the
 # database, so the database is written first
 
 source $::env(SCRIPTS_DIR)/util.tcl
