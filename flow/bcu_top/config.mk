@@ -60,8 +60,18 @@ export POST_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 8
+# Longest trunk segment between repeaters, in um
+export TOP_TRUNK_SEGMENT = 110
 
 # Routing: M8 and M9 carry the power mesh only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+
+# ECO on the routed top, timed on extracted parasitics
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
