@@ -27,7 +27,11 @@ check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if
 	RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check_$(basename $(2))_$(3)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-route tile-final tile-views tile-picture
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final tile-place-views test
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views tile-place-views test
+
+# The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+.PHONY: all
+all: tile-views top-views
 
 # Tile
 tile-synth:
@@ -66,8 +70,9 @@ tile-final: tile-route
 	CHECK_SPEF=$(call results,bcu_tile)/6_final.spef $(call check,bcu_tile,6_final.odb,shift)
 
 # One session a corner, since with both loaded the fast view gets the slow clock-to-output
-tile_view = $(call orfs,bcu_tile) CORNERS=$(1) VIEWS_DIR=$(call results,bcu_tile) run \
-	RUN_SCRIPT=$(CURDIR)/flow/bcu_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1)
+view = $(call orfs,$(1)) CORNERS=$(2) VIEWS_DIR=$(call results,$(1)) VIEWS_SDC=$(CURDIR)/flow/$(1)/$(1).sdc run \
+	RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2)
+tile_view = $(call view,bcu_tile,$(1))
 
 tile-views: tile-final
 	$(call tile_view,slow)
@@ -134,6 +139,21 @@ top-final: top-route
 	$(call orfs,bcu_top) finish
 	CHECK_SPEF=$(call results,bcu_top)/6_final.spef $(call check,bcu_top,6_final.odb,func)
 	CHECK_SPEF=$(call results,bcu_top)/6_final.spef $(call check,bcu_top,6_final.odb,shift)
+
+# Hand-off views of the top, one session a corner, in build/views/top
+top-views: top-final
+	$(call view,bcu_top,slow)
+	$(call view,bcu_top,fast)
+	$(call view,bcu_top,typical)
+	mkdir -p $(BUILD)/views/top
+	cp $(call results,bcu_top)/bcu_top_slow.lib $(BUILD)/views/top/bcu_top_ss.lib
+	cp $(call results,bcu_top)/bcu_top_fast.lib $(BUILD)/views/top/bcu_top_ff.lib
+	cp $(call results,bcu_top)/bcu_top_typical.lib $(BUILD)/views/top/bcu_top_tt.lib
+	cp $(call results,bcu_top)/bcu_top.lef $(BUILD)/views/top/bcu_top.lef
+	cp $(call results,bcu_top)/6_final.v $(BUILD)/views/top/bcu_top.v
+	cp $(call results,bcu_top)/6_final.spef $(BUILD)/views/top/bcu_top.spef
+	cp $(call results,bcu_top)/6_final.sdc $(BUILD)/views/top/bcu_top.sdc
+	cp $(call results,bcu_top)/6_final.gds $(BUILD)/views/top/bcu_top.gds
 
 # Any stage target of the flow itself, such as tile-orfs-clean_place or top-orfs-do-3_5_place_dp
 tile-orfs-%:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test command: function checks of both levels, the tile's flow through placement,
+# The project's test command: function checks and coverage of both levels, the tile's flow through placement,
 # early sign-off of both levels and the floorplan and scan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,12 +29,46 @@ step() {
   tail -n 25 "$out/$name.log"
 }
 
+# A step in the background, for checks that share no build folder with the others; its result is taken
+# by finish_steps
+background=()
+background_step() {
+  local name=$1
+  shift
+  echo "=== $name (in the background): $*"
+  ( start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+      echo "pass  $name ($((SECONDS - start)) s)" > "$out/$name.result"
+    else
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:" > "$out/$name.result"
+    fi ) &
+  background+=("$name")
+}
+
+finish_steps() {
+  wait
+  local name
+  for name in "${background[@]}"; do
+    cat "$out/$name.result"
+    tail -n 25 "$out/$name.log"
+    if grep -q "^pass" "$out/$name.result"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
 tile_results=build/bcu_tile/results/asap7/bcu_tile/base
 top_results=build/bcu_top/results/asap7/bcu_top/base
 
-# Function: lock, design, bench and mutants at both levels
-step tile_function signoff run signoff/bcu_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
-step top_function signoff run signoff/bcu_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+# Function: lock, design, bench and mutants at both levels, and line and branch coverage of the frozen RTL,
+# beside the flow steps
+background_step tile_function signoff run signoff/bcu_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+background_step top_function signoff run signoff/bcu_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+background_step tile_coverage signoff run signoff/bcu_tile.toml --only coverage --out "$out/tile_coverage"
+background_step top_coverage signoff run signoff/bcu_top.toml --only coverage --out "$out/top_coverage"
 
 # Four-state simulation of the resets: no control state unknown after either reset's wait
 step four_state scripts/four_state.sh
@@ -50,6 +84,8 @@ step top_early signoff run signoff/bcu_top.toml --early "$top_results/1_2_yosys.
 
 # Floorplan, pin, layer and scan targets of the placed tile
 step tile_floorplan openroad -python -exit flow/checks/floorplan_check.py bcu_tile "$tile_results/3_place.odb" place
+
+finish_steps
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -47,7 +47,7 @@ if {$mode eq "flow"} {
 # Drivers and loads. The hand-off views leave the clock ports undriven, because write_timing_model counts
 # the clock's driving cell into every arc of the view.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-if {![info exists ::env(TILE_VIEWS)]} {
+if {![info exists ::env(HANDOFF_VIEWS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 }
 set_load 5 [concat [all_inputs] [all_outputs]]

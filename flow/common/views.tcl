@@ -1,4 +1,4 @@
-# Timing view and abstract of the routed tile, for the one corner that CORNERS names
+# Timing view and abstract of a routed level, for the one corner that CORNERS names
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -12,8 +12,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Clocks without a driving cell, and no source latency in the arcs
 set ::clock_tree_built 1
-set ::env(TILE_VIEWS) 1
-source $::env(TILE_SDC)
+set ::env(HANDOFF_VIEWS) 1
+source $::env(VIEWS_SDC)
 set_clock_latency -source 0 [all_clocks]
 
 set views $::env(VIEWS_DIR)
