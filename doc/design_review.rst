@@ -89,7 +89,7 @@ Each row names the run of the top-level testbench that covers it (selected with 
 Changes from the runs
 ---------------------
 
-The first placement of the top showed a fault of the plan's input and output handshakes. It was fixed in the plan and the RTL as P1 below. The change was then reviewed in the same way as the plan, from the requirements and the revised plan alone, which found P2 to P6.
+The first placement of the top showed a fault of the plan's input and output handshakes. It was fixed in the plan and the RTL as P1 below. The change was then reviewed in the same way as the plan, from the requirements and the revised plan alone, which found P2 to P6. The top's first clock tree and global routing then changed the floorplan (a 60 um spine, output pins beyond the spine) and the clock structure (trunks, gate copies and balancing), and the same kind of review of those changes found P7 to P15.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ The first placement of the top showed a fault of the plan's input and output han
      - A core reset with a constant beat in the stage: the sequencer's reset comes through the tree two edges later, so it can still write the constant. The interface said every beat in the stage is dropped. The stage's load enable also took the synchronized reset, which falls at any time in the cycle and could open a clock gate for part of a beat's flops.
      - serious
      - The stage loads on its registered ready alone, so a beat is always whole. The interface says a constant beat in the stage, or on the port in the cycle in which ``rst_n`` falls, is written whole or dropped, and no other word changes.
-     - ``core_reset`` (data beats waiting in the stage are dropped). No run yet resets the core with a constant beat waiting, so this case is not covered
+     - ``core_reset`` (data beats waiting in the stage are dropped) and ``constant_reset`` (constant beats in the stage and on the port at eight alignments of the reset, runs/bench-2.rst). A reset that falls part-way through a cycle is not simulated, since the bench is zero-delay
    * - P5
      - The interface let a constant beat be written once the last read was captured, one stage before the broadcast root takes the last factors from the constant store's output.
      - minor (the RTL waits for the root)
@@ -130,3 +130,48 @@ The first placement of the top showed a fault of the plan's input and output han
      - minor
      - First beats wait while neither bank is empty. ``in_ready`` is 0 from the fall of ``rst_n`` and 1 again from the fifth ``clk`` edge after its release, or the sixth.
      - ``core_reset`` and ``handshake``
+   * - P7
+     - Along the spine at the constant store, about 1,820 nets cross (read and write data, the root's buses to two broadcast points, results heading west and the output pipeline's beat if it sits west of the store), against about 1,400 tracks in a 60 um spine, so some 400 nets must still pass over tiles 4 and 11 on M6.
+     - serious
+     - The spine is 60 um and the placement decides where the output pipeline sits. The global routing of the 60 um top judges it.
+     - the top's global routing after placement run 9
+   * - P8
+     - The trunk's two halves share only the root, between columns 3 and 4, where the sequencer and the SRAM columns are. At FF, 5% derates on about 180 ps of unshared clock path on each side take 18 to 20 ps, so adjacent registers across the split miss hold by up to 11 ps before repair, in both modes.
+     - moderate
+     - Hold is repaired at both corners in the flow's mode, which times the shift paths too, and sign-off judges it in both modes.
+     - the top's clock tree run 5 (runs/bcu_top-cts-3.rst) and its sign-off run
+   * - P9
+     - The groups are balanced at SS only. Buffers, clock gates and the tile's tree scale differently to FF, so groups within 9 ps at SS can be 12 ps apart at FF, and a gated register feeding a plain one in the same column misses hold by up to 8 ps before repair.
+     - moderate
+     - The flow reports the arrivals at both corners, and hold repair works at both.
+     - the top's clock tree run 5 and its sign-off run
+   * - P10
+     - The plan said the tile counts on 19 ps from its clock pin, while the tile's constraints count it from the mean clock arrival at its registers. On that reading the margin at FF, about 11 ps, is used up by the balancing's residue, the derates and the corners, and the tile's gated input registers sit later than the middle that the balancing aims at.
+     - moderate
+     - The plan now gives the reference (the mean arrival at the tile's registers). The top repairs hold at the tile pins against the tile's views, and flat timing checks it against the tile's own netlist.
+     - the top's hold repair and sign-off run, and flat timing
+   * - P11
+     - The copies of a clock gate share its enable net, so the placer would put them all beside the enable's driver, and each copy's gated clock would run some 300 um, more than an ICGx1 can drive.
+     - moderate
+     - The flow places each copy at the centre of its registers before the tree is built, and legalization moves it by a few microns only. The plan now says so.
+     - the top's clock tree run 5
+   * - P12
+     - Four nodes of each trunk fall on the SRAMs on the spine's centre line, so as written the taps would not all see the same delay.
+     - minor
+     - The flow moves such a node along the spine to the nearer side of the SRAM, 3 um clear. The taps came out within 7 ps of each other at SS.
+     - the top's clock tree run 5
+   * - P13
+     - The outline's aspect ratio falls from 4.5:1 to 4.3:1 against about 5:1. 5:1 at 750 um needs a 35 um spine, below the SRAMs' 46.8 um.
+     - minor
+     - Recorded in the plan as a deviation with its derivation. An SRAM in R90 would bring its M4 pins onto an edge that runs along M4.
+     - none (a floorplan decision)
+   * - P14
+     - The power estimate still used the old outline's area.
+     - minor
+     - Updated to 0.131 mm^2.
+     - none
+   * - P15
+     - Two port paths end on clock gate enables, whose clock leads their registers by 100 to 135 ps at SS, so their real budgets inside the top are about 430 and 400 ps, not 570 and 520 ps.
+     - minor
+     - The port budget table notes it. The placed top meets both.
+     - the top's placement run 9 and its sign-off run

@@ -344,7 +344,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The top is a rectangle of about 750 by 167 um with two rows of eight tiles on either side of an east-west spine. The flow computes both outlines from the synthesized tile, and the figures below are those of the planned tile:
+The top is a rectangle of about 750 by 175 um with two rows of eight tiles on either side of an east-west spine. The flow computes both outlines from the synthesized tile, and the figures below are those of the planned tile:
 
 ======================================  ===============================================
 Quantity                                Derivation
@@ -353,13 +353,15 @@ tile, about 86 by 57 um                 1.5:1, cell area at 62% of its core (bel
 row of tiles, 730 um                    8 * 86 + 7 channels * 6 um
 width, about 750 um                     730 um plus 10 um at each end for the input and
                                         output registers and the corner pins
-spine, 52 um                            SRAM 46.8 um plus 2 um halos, and a few rows
-height, about 167 um                    2 * 57 + 52 um plus a narrow margin on the north
+spine, 60 um                            SRAM 46.8 um and 6.6 um above and below it for
+                                        the wires along the spine (below)
+height, about 175 um                    2 * 57 + 60 um plus a narrow margin on the north
                                         and south edges
-aspect ratio, about 4.5:1               the nearest to 5:1 that the SRAMs allow
+aspect ratio, about 4.3:1               the nearest to 5:1 that the SRAMs and the
+                                        wires along the spine allow
 ======================================  ===============================================
 
-The SRAMs are 33.25 by 46.8 um with their pins on one 46.8 um edge on M4. They stay in R0 or MY, so their pin edge faces east or west and their 46.8 um height sets the spine. A 60 um spine would give 4.3:1 and waste height.
+The aspect ratio of 4.3:1 falls short of the requirements' 5:1, since 5:1 at 750 um would need a 35 um spine. The SRAMs are 33.25 by 46.8 um with their pins on one 46.8 um edge on M4. They stay in R0 or MY, since in R90 their M4 pins would lie on an edge that runs along M4, so their pin edge faces east or west and their 46.8 um height sets the spine. Over an SRAM only M6 runs along the spine, and in the first global routing of the top, with a 52 um spine and 2.6 um beside the SRAMs, the router overflowed over both SRAM pairs and the centre tiles, where every bus that crosses the centre (about 1,100 nets at the limb buffer) must pass (runs/bcu_top-route-1.rst). The spine is therefore 60 um, which gives M2 and M4 about 6.6 um on each side of the SRAMs.
 
 Spine
 ~~~~~
@@ -380,7 +382,7 @@ Pins
 Level    Pins                          Count        Place                                   Layers
 =======  ============================  ===========  ======================================  ======
 top      input stream                  266          west edge, beside the spine             M4, M6
-top      output stream                 514          east edge, beside the spine             M4, M6
+top      output stream                 514          east edge, spine and 30 um beyond       M4, M6
 top      clocks                        2            south edge, centre channel              M5
 top      resets, scan_en, test_mode    4            south edge, beside the clocks           M7
 top      ring, top's scan chains       98 and 24    south edge, under tile 0                M7
@@ -390,7 +392,7 @@ tile     scan                          9            long edge facing the spine  
 tile     ring in and ring out          49 each      short edges, 0.096 um apart             M4
 =======  ============================  ===========  ======================================  ======
 
-The east edge is the tightest. 514 pins beside the 52 um spine, on two horizontal layers, need a pitch of about 0.2 um on each, which is four M4 tracks and three M6 tracks.
+The east edge is the tightest. Beside a 52 um spine alone, 514 pins on two horizontal layers would need a pitch of about 0.2 um on each, and the first global routing of the top overflowed there, where the output buffer's 2,048 flops also sit. The output pins therefore reach 30 um beyond the spine at each side, over the east ends of the tile rows, for a pitch of about 0.5 um on each layer. The output buffer's fence stays 50 um long, since at 70 um the registers beside tiles 7 and 8 had no room left in the spine (runs/bcu_top-route-1.rst).
 
 Layers
 ~~~~~~
@@ -415,14 +417,16 @@ feed        the die's grid above M9 lands on every M9 strap, and the M9 straps a
             supply pins
 ==========  =========================================================================================
 
-We estimate the unit's power at about 270 mW (16 tiles at about 13 mW, the top's logic at about 40 mW and four SRAMs at 5 mW), or about 0.39 A at 0.7 V over 0.125 mm^2. Within a tile no cell is more than 2.7 um of rail from a strap of each supply, and the top's M6 straps feed each M5 strap every 5.4 um, so the tile's drop stays far below 7 mV. In the top the current spreads from every M9 strap over 21.6 um of M8 and down through M7 and M6 at 10.8 and 5.4 um, which keeps the lateral paths short. These figures are estimates. The sign-off drop analysis, at the power of the testbench's workload with 5 mW for each SRAM, gives the real ones.
+We estimate the unit's power at about 270 mW (16 tiles at about 13 mW, the top's logic at about 40 mW and four SRAMs at 5 mW), or about 0.39 A at 0.7 V over 0.131 mm^2. Within a tile no cell is more than 2.7 um of rail from a strap of each supply, and the top's M6 straps feed each M5 strap every 5.4 um, so the tile's drop stays far below 7 mV. In the top the current spreads from every M9 strap over 21.6 um of M8 and down through M7 and M6 at 10.8 and 5.4 um, which keeps the lateral paths short. These figures are estimates. The sign-off drop analysis, at the power of the testbench's workload with 5 mW for each SRAM, gives the real ones.
 
 Clocking
 ~~~~~~~~
 
-``clk`` and ``ring_clk`` enter on the south edge in the centre channel, between tile 3 and tile 4, and go up that channel to a balanced trunk along the spine. The trunk taps once for each pair of tiles facing each other across the spine and once for each bank of the top's registers. The top's tree is balanced against the tiles' insertion delay as their timing views give it, and a flat timing run of both levels checks it. The SRAMs' clock pins are taken off the macro tree and hung on the register tree after it is built, which keeps their hold repair small.
+``clk`` and ``ring_clk`` enter on the south edge in the centre channel, between tile 3 and tile 4, and go up that channel to a trunk of their own along the spine's centre line. Each trunk is a binary tree of BUFx12f over the eight tile columns, with every node at the middle of its columns and a repeater at least every 110 um, so that the eight taps see the same delay. Each tap drives its column's two tile pins and two branch heads, one for the column's clock gates and one for its plain registers, and the tree builder builds only these branches and the gated nets.
 
-Registers on port paths sit at the edges on short branches of the trunk, so their clock arrival stays close to the mean against which the port budgets count.
+Every clock gate has a copy for each column that its registers sit beside, with the same enables, placed at the centre of those registers before the tree is built, because the placer puts a gate next to its enable's driver and its registers where their data goes, so that one gate's registers can span 600 um of the spine. A trunk node that would fall on an SRAM moves along the spine to the nearer side of it, 3 um clear. After the tree is built, each group of sinks (a column's tiles, a column's plain registers, and each gate's registers) gets buffers ahead of it until its mean arrival at SS is within half a buffer of the latest group's. A tile counts as its pin's arrival plus the middle of its view's shortest and longest clock tree paths. A flat timing run of both levels checks the result. The SRAMs' clock pins are taken off the tree before it is built and hung on leaf nets of the register branches after it, which keeps their hold repair small.
+
+Registers on port paths sit at the edges and are balanced like every other group, so their clock arrival stays close to the mean against which the port budgets count.
 
 Sizes and margins
 -----------------
@@ -465,6 +469,8 @@ registers to ``in_ready``           clk         400 ps        570 ps       ready
 every port, ``shift`` mode          both        4 ns          about 6 ns   100 MHz
 ==================================  ==========  ============  ===========  ==========================================
 
+``in_valid`` and ``out_ready`` also end on clock gate enables, whose clock leads the gates' registers by 100 to 135 ps at SS, so those paths have about 430 and 400 ps inside the top.
+
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. No path runs from an input port to an output port. ``out_ready`` arrives late, so the output buffer works out each next state for ``out_ready`` at 1 and at 0 and lets ``out_ready`` select between them in the last gate.
 
 Tile budgets
@@ -482,7 +488,7 @@ scan chains 0 and 1           clk         40%           60%, 600 ps or 6 ns in t
 scan chains 2 and 3           ring_clk    4 ns          6 ns
 ============================  ==========  ============  ===================================================
 
-The registers that drive and capture the tile pins sit beside the tile in the spine, a few tens of microns away, so 570 ps is ample. For hold, the tile counts on at least 19 ps from its clock pin to a change at each core input (term, v, stall and ``rst_n``), which the spine register's own clock-to-output gives when the top clocks it at the tile's insertion delay. The ring and scan inputs count on none. The tile's stall pin goes into ``stall_q`` next to the pin, and ``stall_q`` then reaches the clock gates of the whole tile in a full cycle of its own. A ring link between neighbouring tiles crosses a 6 um channel, and the longest, from tile 7 to tile 8 across the spine, is about 110 um against several nanoseconds.
+The registers that drive and capture the tile pins sit beside the tile in the spine, a few tens of microns away, so 570 ps is ample. For hold, the tile counts on at least 19 ps from the mean clock arrival at its registers to a change at each core input (term, v, stall and ``rst_n``), which the spine register's own clock-to-output gives when the top clocks it at the tile's insertion delay. The balancing's residue, the derates and the corners use up some of that margin at FF, so the top's hold repair works against the tile's views at those pins. The ring and scan inputs count on none. The tile's stall pin goes into ``stall_q`` next to the pin, and ``stall_q`` then reaches the clock gates of the whole tile in a full cycle of its own. A ring link between neighbouring tiles crosses a 6 um channel, and the longest, from tile 7 to tile 8 across the spine, is about 110 um against several nanoseconds.
 
 Spine stages
 ~~~~~~~~~~~~

@@ -37,7 +37,8 @@ export POST_SYNTH_TCL = $(COMMON)/vt_share.tcl
 
 # Floorplan
 export TOP_CHANNEL = 6.0
-export TOP_SPINE = 52.0
+# The spine leaves 6.6 um above and below the SRAMs for wires along it, where only M6 passes over them
+export TOP_SPINE = 60.0
 export TOP_MARGIN_X = 10.0
 export TOP_MARGIN_Y = 1.5
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
@@ -47,6 +48,8 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
 # of their area in cells
 export TOP_INPUT_FENCE = 30
 export TOP_OUTPUT_FENCE = 50
+# The output pins reach this far beyond the spine on the east edge, for a pin pitch of about 0.5 um a layer
+export TOP_OUTPUT_PIN_REACH = 30
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
@@ -67,7 +70,9 @@ export TOP_TRUNK_SEGMENT = 110
 # Routing: M8 and M9 carry the power mesh only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# Global routing's resources, set again before it: the platform's FASTROUTE_TCL holds only at the floorplan
+# and placement
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # ECO on the routed top, timed on extracted parasitics
 export ECO_SETUP_MARGIN = 5

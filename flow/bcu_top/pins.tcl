@@ -15,12 +15,14 @@ proc names {pattern} {
     return [lmap port [get_ports $pattern] {get_name $port}]
 }
 
-# Streams beside the spine, with each stream's handshake pins together beside the stage that registers them
+# Streams beside the spine, with each stream's handshake pins together beside the stage that registers them.
+# The output stream's 514 pins also spread over the east ends of the tile rows.
 set_io_pin_constraint -group -order -pin_names {in_const in_ready in_valid}
 set_io_pin_constraint -group -order -pin_names {out_ready out_valid}
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_bottom $spine_top] \
     -pin_names [names {in_valid in_ready in_data* in_const in_addr*}]
-set_io_pin_constraint -region [format "right:%.3f-%.3f" $spine_bottom $spine_top] \
+set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$spine_bottom - $::env(TOP_OUTPUT_PIN_REACH)}] \
+    [expr {$spine_top + $::env(TOP_OUTPUT_PIN_REACH)}]] \
     -pin_names [names {out_valid out_ready out_data*}]
 
 # Clocks in the centre channel, between tiles 3 and 4
