@@ -392,7 +392,7 @@ tile     scan                          9            long edge facing the spine  
 tile     ring in and ring out          49 each      short edges, 0.096 um apart             M4
 =======  ============================  ===========  ======================================  ======
 
-The east edge is the tightest. Beside a 52 um spine alone, 514 pins on two horizontal layers would need a pitch of about 0.2 um on each, and the first global routing of the top overflowed there, where the output buffer's 2,048 flops also sit. The output pins therefore reach 30 um beyond the spine at each side, over the east ends of the tile rows, for a pitch of about 0.5 um on each layer. The output buffer's fence stays 50 um long, since at 70 um the registers beside tiles 7 and 8 had no room left in the spine (runs/bcu_top-route-1.rst).
+The east edge is the tightest. Beside a 52 um spine alone, 514 pins on two horizontal layers would need a pitch of about 0.2 um on each, and the first global routing of the top overflowed there, where the output buffer's 2,048 flops also sit. The output pins therefore reach 30 um beyond the spine at each side, over the east ends of the tile rows, for a pitch of about 0.5 um on each layer. The input stage and the output buffer are held in fences at the ends of the spine (30 and 50 um long) during global placement, which would otherwise pull their control flops and clock gates towards the centre. The fences are removed before legalization, since the ports' buffers, the repair buffers and the clock tree's buffers land inside them. The output buffer's fence stays 50 um long, since at 70 um the registers beside tiles 7 and 8 had no room left in the spine (runs/bcu_top-route-1.rst).
 
 Layers
 ~~~~~~

@@ -57,6 +57,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
 
 # Clock tree
