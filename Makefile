@@ -16,9 +16,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-# The ECO stage of a routed level: extraction in a session of its own, then the repair on its parasitics
+# The ECO stage of a routed level: extraction in a session of its own, then the repair on its parasitics, in
+# the mode that the second argument names (the flow's own mode if none)
 eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
-	$(call orfs,$(1)) ECO_SDC=$(CURDIR)/flow/$(1)/$(1).sdc run \
+	$(if $(2),SIGNOFF_MODE=$(2)) $(call orfs,$(1)) ECO_SDC=$(CURDIR)/flow/$(1)/$(1).sdc run \
 	RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # A level's checks, in one mode, by the flow's own environment
@@ -27,7 +28,7 @@ check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if
 	RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check_$(basename $(2))_$(3)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-route tile-final tile-views tile-picture
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views tile-place-views test
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-picture tile-place-views test
 
 # The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 .PHONY: all
@@ -132,13 +133,20 @@ top-route: top-cts
 	$(call orfs,bcu_top) $(call results,bcu_top)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory $(call results,bcu_top)/5_route.odb
 
+# The top's ECO works in the functional mode, whose reset bound the flow's own mode leaves out
 $(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_3_fillcell.odb
-	$(call eco,bcu_top)
+	$(call eco,bcu_top,func)
 
 top-final: top-route
 	$(call orfs,bcu_top) finish
 	CHECK_SPEF=$(call results,bcu_top)/6_final.spef $(call check,bcu_top,6_final.odb,func)
 	CHECK_SPEF=$(call results,bcu_top)/6_final.spef $(call check,bcu_top,6_final.odb,shift)
+
+# Layout picture of the routed top: cell and tile outlines and the M6 and M7 wires
+top-picture: top-final
+	klayout -zz -r flow/common/picture.py -rd def=$(call results,bcu_top)/6_final.def \
+		-rd lefs=$(tile_lefs):$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef:$(BUILD)/views/bcu_tile.lef \
+		-rd layers=OUTLINE:M6:M7 -rd width=1200 -rd height=300 -rd png=$(BUILD)/bcu_top/bcu_top_route.png
 
 # Hand-off views of the top, one session a corner, in build/views/top
 top-views: top-final

@@ -74,6 +74,12 @@ export MAX_ROUTING_LAYER = M7
 # Global routing's resources, set again before it: the platform's FASTROUTE_TCL holds only at the floorplan
 # and placement
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# The router's extra iterations halve the overflow every five or so, at two to three minutes each, and would
+# then start to drop the clock nets' non-default rules one net at a time. Fifteen iterations leave about 170
+# global cells over capacity for the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Detailed routing stops after 20 iterations, with any markers left reported, so that a run ends in time
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ECO on the routed top, timed on extracted parasitics
 export ECO_SETUP_MARGIN = 5

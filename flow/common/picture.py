@@ -21,7 +21,7 @@ view.set_config("cell-box-text-transform", "false")
 
 # Outlines, cells and the supply straps
 shown = layers.split(":") if "layers" in globals() else ["OUTLINE", "M5"]
-palette = {"OUTLINE": 0x5b7fa6, "M4": 0xf6b26b, "M5": 0xd05050, "M7": 0x8e7cc3, "M9": 0xe0a030}
+palette = {"OUTLINE": 0x5b7fa6, "M4": 0xf6b26b, "M5": 0xd05050, "M6": 0x6aa84f, "M7": 0x8e7cc3, "M9": 0xe0a030}
 colors = {name: palette.get(name, 0x808080) for name in shown}
 layout = view.cellview(0).layout()
 for index in layout.layer_indexes():
