@@ -134,22 +134,22 @@ The first placement of the top showed a fault of the plan's input and output han
      - Along the spine at the constant store, about 1,820 nets cross (read and write data, the root's buses to two broadcast points, results heading west and the output pipeline's beat if it sits west of the store), against about 1,400 tracks in a 60 um spine, so some 400 nets must still pass over tiles 4 and 11 on M6.
      - serious
      - The spine is 60 um and the placement decides where the output pipeline sits. The global routing of the 60 um top judges it.
-     - the top's global routing after placement run 9
+     - the top's global routing after placement run 10: overflow down from about 23,000 tracks to 236, left to the detailed router, which has not finished (runs/bcu_top-route-2.rst)
    * - P8
      - The trunk's two halves share only the root, between columns 3 and 4, where the sequencer and the SRAM columns are. At FF, 5% derates on about 180 ps of unshared clock path on each side take 18 to 20 ps, so adjacent registers across the split miss hold by up to 11 ps before repair, in both modes.
      - moderate
      - Hold is repaired at both corners in the flow's mode, which times the shift paths too, and sign-off judges it in both modes.
-     - the top's clock tree run 5 (runs/bcu_top-cts-3.rst) and its sign-off run
+     - the top's clock tree runs 5 and 6 (runs/bcu_top-cts-3.rst, runs/bcu_top-route-2.rst). The top's sign-off run has not run yet
    * - P9
      - The groups are balanced at SS only. Buffers, clock gates and the tile's tree scale differently to FF, so groups within 9 ps at SS can be 12 ps apart at FF, and a gated register feeding a plain one in the same column misses hold by up to 8 ps before repair.
      - moderate
      - The flow reports the arrivals at both corners, and hold repair works at both.
-     - the top's clock tree run 5 and its sign-off run
+     - the top's clock tree runs 5 and 6. The top's sign-off run has not run yet
    * - P10
      - The plan said the tile counts on 19 ps from its clock pin, while the tile's constraints count it from the mean clock arrival at its registers. On that reading the margin at FF, about 11 ps, is used up by the balancing's residue, the derates and the corners, and the tile's gated input registers sit later than the middle that the balancing aims at.
      - moderate
      - The plan now gives the reference (the mean arrival at the tile's registers). The top repairs hold at the tile pins against the tile's views, and flat timing checks it against the tile's own netlist.
-     - the top's hold repair and sign-off run, and flat timing
+     - the top's hold repair in clock tree runs 5 and 6. The top's sign-off run and flat timing on final netlists have not run yet
    * - P11
      - The copies of a clock gate share its enable net, so the placer would put them all beside the enable's driver, and each copy's gated clock would run some 300 um, more than an ICGx1 can drive.
      - moderate
@@ -174,4 +174,4 @@ The first placement of the top showed a fault of the plan's input and output han
      - Two port paths end on clock gate enables, whose clock leads their registers by 100 to 135 ps at SS, so their real budgets inside the top are about 430 and 400 ps, not 570 and 520 ps.
      - minor
      - The port budget table notes it. The placed top meets both.
-     - the top's placement run 9 and its sign-off run
+     - the top's placement run 10 (setup +100.9 ps at SS) and its sign-off run, not yet run
