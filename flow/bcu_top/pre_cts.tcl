@@ -196,7 +196,7 @@ proc trunk_node {clock name first last input} {
     set net $output
     for {set step 1} {$step < $steps} {incr step} {
       set repeater_x [clear_of_srams [expr {$x + ($child_x - $x) * $step / $steps}]]
-      set next [new_net "${name}_to_${child_first}_${child_last}_${step}"]
+      set next [new_net "${name}_to_${child_first}_${child_last}_${step}_net"]
       lappend ::trunk_buffers [new_buffer "${name}_to_${child_first}_${child_last}_${step}" $master $repeater_x $net $next]
       set net $next
     }

@@ -96,6 +96,15 @@ if {$repair} {
     }
 }
 
+# Verilog has one name space for nets and instances, so a net named like an instance takes a suffix
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        puts "ECO: net $name renamed, since an instance has its name"
+    }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
