@@ -35,6 +35,7 @@ bcu_top cts 6     clock tree  -58.4     -150.2    +2.4       n/a          n/a  6
 The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
 on the SRAM's typical-only view, so they are estimates. Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
 flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-check-1.rst (the floorplan check),
-four_state-1.rst (the four-state reset simulation), scan_shift-1.rst (the scan shift simulation), bench-1.rst
+four_state-1.rst (the four-state reset simulation), scan_shift-1.rst and scan_shift-2.rst (the scan shift
+simulation, on the placed top and after the top's clock tree run 6), bench-1.rst
 (the bench brought to the input stage, and the mutants of both levels), bench-2.rst (the bench's core reset
 with constant beats in flight).

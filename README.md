@@ -33,7 +33,7 @@ The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red
 | Top outline | about 750 x 175 um (revised plan) | 822.8 x 189.9 um | runs/bcu_top-route-2.rst |
 | Cells, whole unit | about 385,000 | 16 x 22,204 + 26,732 = 381,996 at the first synthesis | runs/size.rst |
 | Reset behaviour, four-state | no control output unknown after reset | passes in three reset orders | `scripts/four_state.sh`, runs/four_state-1.rst |
-| Scan chains | every flop on a chain, none over about 1,000 | 76 chains, 38,061 flops, longest 662, all shift through | `scripts/scan_shift.sh` on the placed netlists, runs/scan_shift-1.rst |
+| Scan chains | every flop on a chain, none over about 1,000 | 76 chains, 38,061 flops, longest 662, all shift through | `scripts/scan_shift.sh` on the routed tile and the top after its clock tree, runs/scan_shift-2.rst |
 
 ## Layout of the repository
 
