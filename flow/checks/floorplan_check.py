@@ -20,7 +20,7 @@ TARGETS = {
         "chains": 4,
     },
     "bcu_top": {
-        "size": ((712.0, 788.0), (158.0, 176.0)),
+        "size": ((712.0, 788.0), (166.0, 184.0)),
         "max_layer": "M7",
         "supply_layer": "M9",
         "sides": [("in_*", "W"), ("out_*", "E"), ("*", "S")],
@@ -71,7 +71,7 @@ def check_outline(block, targets, stage, dbu):
         check(low <= width / height <= high, f"outline {width:.1f} x {height:.1f} um, aspect {width / height:.2f} in [{low}, {high}]")
     if "size" in targets:
         (wl, wh), (hl, hh) = targets["size"]
-        check(wl <= width <= wh and hl <= height <= hh, f"outline {width:.1f} x {height:.1f} um near 750 x 167 um")
+        check(wl <= width <= wh and hl <= height <= hh, f"outline {width:.1f} x {height:.1f} um near 750 x 175 um")
     if "utilization" in targets:
         core = block.getCoreArea()
         core_area = core.dx() * core.dy()
