@@ -62,3 +62,19 @@ The iterations had slowed to three minutes each, and in the trials of run 1 the 
 clock nets' non-default rules one net at a time, each with another round of iterations. The flow therefore
 stops after fifteen iterations and leaves the rest to the detailed router (``GLOBAL_ROUTE_ARGS`` with
 ``-allow_congestion``).
+
+The run used for the next stage (``make top-orfs-do-5_1_grt``) stopped after fifteen iterations with 236
+tracks of overflow, at most three in any global cell, and it took 18 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1486742        478519           32.19%             1 /  0 / 44
+    M4             1425453        452708           31.76%             2 /  0 / 63
+    M5             1618823        102872            6.35%             0 /  3 / 95
+    M6             1986464        314752           15.84%             1 /  0 / 34
+    Total         11731027       1692633           14.43%             4 /  3 / 236
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A first run with ``-allow_congestion`` alone went on past its fifteen iterations into that round of
+dropped rules (``GRT-0273`` on ``clknet_0_clk_gates_7``), so the flow now takes the non-default rules off the
+378 nets that carry one before global routing. Those are the clock tree's root nets, which then route at
+single width and spacing.

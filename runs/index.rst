@@ -30,6 +30,7 @@ bcu_top grt 1     global rt.  stopped   n/a       n/a        23,000       n/a  6
 bcu_top place 9   detail pl.  stopped   n/a       n/a        0.19         n/a  n/a        bcu_top-route-1.rst
 bcu_top place 10  placement   +100.9    0         -19.7      0.19         n/a  5,545 um2  bcu_top-route-2.rst
 bcu_top cts 6     clock tree  -58.4     -150.2    +2.4       n/a          n/a  6,779 um2  bcu_top-route-2.rst
+bcu_top grt 2     global rt.  n/a       n/a       n/a        236          n/a  n/a        bcu_top-route-2.rst
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
