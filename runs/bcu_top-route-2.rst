@@ -78,3 +78,8 @@ A first run with ``-allow_congestion`` alone went on past its fifteen iterations
 dropped rules (``GRT-0273`` on ``clknet_0_clk_gates_7``), so the flow now takes the non-default rules off the
 378 nets that carry one before global routing. Those are the clock tree's root nets, which then route at
 single width and spacing.
+
+The global routing stage then ran the flow's ``repair_design`` on the routed estimate (342 buffers on 237 nets
+over their slew limit) and began to route again around them. That had not finished 35 minutes later, when
+this pass ended, so neither the stage's timing repair nor detailed routing has run, and there is no routed
+timing of the top yet. The saved databases are ``4_cts.odb`` and the placement before it.

@@ -6,7 +6,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red), from `make tile-final` on the flow of this commit, with the tile RTL of commit b5b8957. `make tile-picture` draws it again.
 
-**Status: not signed off.** The tile is routed to GDS with its hand-off views, and its whole `signoff run` gives SIGNOFF PASS (runs/bcu_tile-signoff-1.txt), although two of the project's own targets for it (62% utilization and the planned outline) are missed. The top now has its clock trees as the plan gives them and closes setup and hold in the flow's mode at the end of the tree step, and its global routing completes with a small overflow left to the detailed router. The top is not routed to GDS yet, so it has no whole sign-off run. The open items are listed below and in `signoff/pending`. Figures below come from the runs named. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
+**Status: not signed off.** The tile is routed to GDS with its hand-off views, and its whole `signoff run` gives SIGNOFF PASS (runs/bcu_tile-signoff-1.txt), although two of the project's own targets for it (62% utilization and the planned outline) are missed. The top now has its clock trees as the plan gives them and closes setup and hold in the flow's mode at the end of the tree step, and its global routing ends with a small overflow left to the detailed router. The top is not routed to GDS yet, so it has no whole sign-off run. The open items are listed below and in `signoff/pending`. Figures below come from the runs named. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 
 ## Open
 
-- The top is not routed to GDS. Its global routing ends with 236 tracks of overflow (M2 44, M4 63, M5 95, M6 34), left to the detailed router, which had not finished when these figures were written. There is therefore no top GDS, no top hand-off views and no whole `signoff run` of the top (runs/bcu_top-route-2.rst).
+- The top is not routed to GDS. Its global routing ends with 236 tracks of overflow (M2 44, M4 63, M5 95, M6 34), left to the detailed router. The global routing stage's own repair and rerouting had not finished when these figures were written, so detailed routing has not started. There is therefore no top GDS, no top hand-off views and no whole `signoff run` of the top (runs/bcu_top-route-2.rst).
 - After the top's tree step, setup misses by 58.4 ps at SS on the functional mode's 1000 ps bound from `rst_n` to the input port's reset synchronizer, which the flow's own mode does not carry. The top's ECO stage now repairs in the functional mode, but it has not run.
 - The clock roots' non-default rules are taken off before global routing, since the router would otherwise drop them one net at a time with another round of its iterations.
 - Flat timing of the whole unit has run only on placed trial databases, not on final netlists. `make signoff` has not been run end to end.
