@@ -4,7 +4,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 ![Routed tile](runs/pictures/bcu_tile_route.png)
 
-The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red), from `make tile-final` on the flow of this commit, with the tile RTL of commit b5b8957. `make tile-picture` draws it again.
+The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red), from `make tile-final` on the flow of commit 826c943, with the tile RTL of commit b5b8957. `make tile-picture` draws it again.
 
 **Status: not signed off.** The tile is routed to GDS with its hand-off views, and its whole `signoff run` gives SIGNOFF PASS (runs/bcu_tile-signoff-1.txt), although two of the project's own targets for it (62% utilization and the planned outline) are missed. The top now has its clock trees as the plan gives them and closes setup and hold in the flow's mode at the end of the tree step, and its global routing ends with a small overflow left to the detailed router. The top is not routed to GDS yet, so it has no whole sign-off run. The open items are listed below and in `signoff/pending`. Figures below come from the runs named. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
 
