@@ -21,6 +21,7 @@ check_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: final-check-tile final-check-top flat-timing signoff signoff-build
 .PHONY: signoff-tile signoff-top signoff-floorplan-tile signoff-floorplan-top signoff-four-state signoff-scan-shift
+.PHONY: signoff-mutant-proof
 
 final-check-tile:
 	CHECK_DESIGN=$(abspath $(TILE_DATABASE)) CHECK_REPORT=$(CHECKS)/bcu_tile/final_check.txt \
@@ -41,7 +42,7 @@ flat-timing:
 # The whole sign-off run. It starts from empty flow folders, so that nothing built earlier is signed off,
 # and it runs every check even after a failure, failing at the end.
 SIGNOFF_STEPS := signoff-build signoff-tile signoff-top signoff-floorplan-tile signoff-floorplan-top \
-	final-check-tile final-check-top flat-timing signoff-four-state signoff-scan-shift
+	final-check-tile final-check-top flat-timing signoff-four-state signoff-scan-shift signoff-mutant-proof
 
 signoff:
 	@failed=""; \
@@ -78,3 +79,7 @@ signoff-four-state:
 # The final databases are named, since by default the script takes the latest stage that it finds
 signoff-scan-shift:
 	bash scripts/scan_shift.sh $(TILE_DATABASE) $(TOP_DATABASE)
+
+# Outside CI, since sby comes with the machine image and Debian has no package of it
+signoff-mutant-proof:
+	bash scripts/mutant_proof.sh

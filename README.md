@@ -26,7 +26,7 @@ The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench` |
 | Latency | at most 20 cycles | 17 cycles by design, RTL assertion at 20 | doc/plan.rst, rtl/bcu_top.sv |
 | Bench on the RTL | every run passes, under 40 s | 11 of 11 runs pass at both levels (the tile tested in place), 122 us simulated in 40 to 42 s on a busy machine | `signoff run --only bench`, runs/bench-2.rst |
-| Mutants, top | 85% of 30 and 70% of 20 caught | 29 of 30, 20 of 20 in control logic | runs/bench-1.rst, CI |
+| Mutants, top | 85% of 30 and 70% of 20 caught | 29 of 30, 20 of 20 in control logic, the survivor proven equivalent in the functional mode | runs/bench-1.rst, CI, runs/mutant_proof-1.rst |
 | Mutants, tile | 85% of 30 and 70% of 20 caught | 28 of 30, 18 of 20 in control logic | runs/bench-1.rst, CI |
 | Coverage | 90% of lines and branches | top 100% and 99.5%, tile 100% and 100%, no exclusions | `signoff run --only coverage` at both levels, in CI |
 | SLVT share, top | at most 25% | 5.5% after the clock tree | runs/bcu_top-route-2.rst |
@@ -40,7 +40,7 @@ The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: the tile (`bcu_tile*.sv`), the top and the wrappers of the SRAM, clock gate and synchronizers |
-| `tb/` | the self-checking top-level bench `bcu_top_tb` and the behavioural model of `fakeram7_64x256` |
+| `tb/` | the self-checking top-level bench `bcu_top_tb`, the behavioural model of `fakeram7_64x256`, and the benches and harness of the four-state, scan shift and mutant proof scripts |
 | `model/` | the bit-exact Python model and `make_cases.py`, which writes the bench's vectors into `tests/cases/` |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the design review table |
 | `flow/` | SDC by mode and the ORFS hook scripts of each level, shared procedures in `flow/common`, the floorplan check in `flow/checks` |
@@ -49,7 +49,7 @@ The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. `.ci/run` installs the Debian packages it uses and stops when one of the EDA tools is missing.
+The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys (`sby`, for the mutant proof), Verilator, Icarus Verilog, KLayout and Python 3. `.ci/run` installs the Debian packages it uses and stops when one of the EDA tools is missing.
 
 ## Use
 
@@ -64,6 +64,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make final-check-tile`, `make final-check-top`, `make flat-timing` | the project's own checks of a level's final database (SLVT share, utilization, clock skew, insertion and slew, accumulate loop slack) and the flat timing of the whole unit |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs `signoff run` on the tile and the top and the project's own scripts, failing at the end if any failed |
 | `scripts/four_state.sh`, `scripts/scan_shift.sh` | the four-state reset simulation (Icarus) and the scan shift simulation of every chain at gate level |
+| `scripts/mutant_proof.sh` | the proof that the surviving top mutant is equivalent in the functional mode, and the same proof on a known-bad spine port, which must fail (SymbiYosys, outside CI, in `make signoff`) |
 | `python3 model/make_cases.py` | writes the bench's vectors again |
 
 `build/` holds every result. It is made empty by a clean checkout, and a link to a folder under `/var/cache` keeps long runs across sessions.
@@ -80,6 +81,6 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 - Flat timing of the whole unit has run only on placed trial databases, not on final netlists. `make signoff` has not been run end to end.
 - The tile is 95.1 by 63.5 um against the planned 86 by 57 um, because its synthesized area (3,009 um2) already exceeds 62% of the planned core, and it ends at 59.7% utilization routed against 62%. The top grows with it, and with the 60 um spine, to 822.8 by 189.9 um, an aspect ratio of 4.3:1 against about 5:1.
 - The reset synchronizers' flops (four synchronizers, eight flops) are asynchronous-reset flops with no scan twin and stay off the chains, as do the first stages of the three data synchronizers.
-- One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). A proof with SymbiYosys (abc pdr) on a harness of tile 7's control path found it equivalent in the functional mode, but that harness is not in the repository, so the result cannot be repeated from it. Two of the tile's mutants survive (two nodes of the quotient's carry-save tree that the correction absorbs, and the tile's reset register stuck at 1). The bar is met at both levels.
+- One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in `make signoff` and not in CI, because Debian has no package of SymbiYosys and `sby` comes only with the machine image. Two of the tile's mutants survive (two nodes of the quotient's carry-save tree that the correction absorbs, and the tile's reset register stuck at 1). The bar is met at both levels.
 - The bench takes 40 to 42 s on a busy machine against the 40 s aimed at.
 - The top's hand-off views (`make top-views`) and layout picture (`make top-picture`) have not been built, since the top has no final database.
