@@ -128,10 +128,15 @@ top-cts: top-place
 	$(call check,bcu_top,4_cts.odb,func)
 	$(call check,bcu_top,4_cts.odb,shift)
 
-# Global and detailed routing with the flow's antenna and hold repair, then the ECO stage on the routed top
+# The top's own global routing stage, then the flow's detailed routing with its antenna repair, and the ECO
+# stage on the routed top
 top-route: top-cts
+	$(MAKE) --no-print-directory $(call results,bcu_top)/5_1_grt.odb
 	$(call orfs,bcu_top) $(call results,bcu_top)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory $(call results,bcu_top)/5_route.odb
+
+$(call results,bcu_top)/5_1_grt.odb: $(call results,bcu_top)/4_cts.odb
+	$(call orfs,bcu_top) run RUN_SCRIPT=$(CURDIR)/flow/bcu_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # The top's ECO works in the functional mode, whose reset bound the flow's own mode leaves out
 $(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_3_fillcell.odb

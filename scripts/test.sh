@@ -69,6 +69,7 @@ background_step tile_function signoff run signoff/bcu_tile.toml --only lock,desi
 background_step top_function signoff run signoff/bcu_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 background_step tile_coverage signoff run signoff/bcu_tile.toml --only coverage --out "$out/tile_coverage"
 background_step top_coverage signoff run signoff/bcu_top.toml --only coverage --out "$out/top_coverage"
+background_step mutant_proof scripts/mutant_proof.sh
 
 # Four-state simulation of the resets: no control state unknown after either reset's wait
 step four_state scripts/four_state.sh

@@ -78,12 +78,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # then start to drop the clock nets' non-default rules one net at a time. Fifteen iterations leave about 170
 # global cells over capacity for the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The top's own global routing stage (global_route.tcl, from make top-route) leaves out the flow's repair,
+# which took 15 minutes for repair_design alone. The ECO stage repairs on extracted wires instead.
+export SKIP_REPORT_METRICS = 1
 # Detailed routing stops after 20 iterations, with any markers left reported, so that a run ends in time
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # ECO on the routed top, timed on extracted parasitics
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
+# Slew, capacitance and fanout repair, which the global routing stage leaves out here
+export ECO_REPAIR_DESIGN = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

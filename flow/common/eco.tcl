@@ -29,7 +29,10 @@ proc eco_report {} {
 eco_report
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set repair [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin
+# A level whose global routing stage skipped its own repair (ECO_REPAIR_DESIGN = 1) has its slew,
+# capacitance and fanout repaired here first, on the extracted wires
+set repair_design [expr {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)}]
+set repair [expr {$repair_design || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin
     || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 
 if {$repair} {
@@ -43,6 +46,11 @@ if {$repair} {
     remove_fillers
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
+    if {$repair_design} {
+        repair_design_helper
+        puts "ECO: after repair_design"
+        eco_report
+    }
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     set locked {}
     foreach inst [$block getInsts] {
@@ -84,7 +92,7 @@ if {$repair} {
         }
     }
     puts "ECO: $open nets to route again, [dict size $changed] of them around resized or moved cells"
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
         -verbose 1

@@ -1,0 +1,33 @@
+# Global routing of the top, in place of the flow's own stage
+#
+# The flow's stage follows its main pass with incremental rerouting and an antenna repair. On the overflow
+# that the main pass leaves here for the detailed router, the rerouting stops with GRT-0116, and with
+# -allow_congestion added the stage then finds no routes to estimate (EST-0005). Antennas are repaired after
+# detailed routing, and the platform has no diode cell for the repair here (GRT-0246). Slew and timing are
+# repaired by the ECO stage on extracted wires. A repair in a later session on these routes would time
+# unrouted wires, since read_guides gives no parasitics (GRT-0008).
+
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+source_step_tcl PRE GLOBAL_ROUTE
+
+pin_access
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Timing on the global routes, for the run record
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "Global route %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

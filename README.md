@@ -55,7 +55,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: lock, design, bench, mutants and coverage at both levels, the four-state reset simulation, the tile through placement with the flow's checks, `signoff run --early` on both levels, and the floorplan and scan check |
+| `make test` | the CI test command: lock, design, bench, mutants and coverage at both levels, the proof of the top's surviving mutant, the four-state reset simulation, the tile through placement with the flow's checks, `signoff run --early` on both levels, and the floorplan and scan check |
 | `make` | the hand-off views of both levels (`make tile-views`, `make top-views`): GDS, LEF, Liberty at SS, FF and TT (one session a corner), netlist, SPEF and SDC |
 | `make tile-place`, `make tile-check` | the tile from RTL to detailed placement, and its checks in both modes |
 | `make tile-final`, `make tile-views` | the tile through clock tree, routing, the ECO stage and GDS, then its LEF, Liberty at SS, FF and TT (one session a corner), netlist, SPEF and SDC in `build/views` |
@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make final-check-tile`, `make final-check-top`, `make flat-timing` | the project's own checks of a level's final database (SLVT share, utilization, clock skew, insertion and slew, accumulate loop slack) and the flat timing of the whole unit |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs `signoff run` on the tile and the top and the project's own scripts, failing at the end if any failed |
 | `scripts/four_state.sh`, `scripts/scan_shift.sh` | the four-state reset simulation (Icarus) and the scan shift simulation of every chain at gate level |
-| `scripts/mutant_proof.sh` | the proof that the surviving top mutant is equivalent in the functional mode, and the same proof on a known-bad spine port, which must fail (SymbiYosys, outside CI, in `make signoff`) |
+| `scripts/mutant_proof.sh` | the proof that the surviving top mutant is equivalent in the functional mode, and the same proof on a known-bad spine port, which must fail (SymbiYosys, in CI and in `make signoff`) |
 | `python3 model/make_cases.py` | writes the bench's vectors again |
 
 `build/` holds every result. It is made empty by a clean checkout, and a link to a folder under `/var/cache` keeps long runs across sessions.
@@ -81,6 +81,6 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 - Flat timing of the whole unit has run only on placed trial databases, not on final netlists. `make signoff` has not been run end to end.
 - The tile is 95.1 by 63.5 um against the planned 86 by 57 um, because its synthesized area (3,009 um2) already exceeds 62% of the planned core, and it ends at 59.7% utilization routed against 62%. The top grows with it, and with the 60 um spine, to 822.8 by 189.9 um, an aspect ratio of 4.3:1 against about 5:1.
 - The reset synchronizers' flops (four synchronizers, eight flops) are asynchronous-reset flops with no scan twin and stay off the chains, as do the first stages of the three data synchronizers.
-- One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in `make signoff` and not in CI, because Debian has no package of SymbiYosys and `sby` comes only with the machine image. Two of the tile's mutants survive (two nodes of the quotient's carry-save tree that the correction absorbs, and the tile's reset register stuck at 1). The bar is met at both levels.
+- One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in CI and in `make signoff`. Debian has no package of SymbiYosys, so `.ci/run` stops when the machine image lacks `sby`, as it does for the other EDA tools. Two of the tile's mutants survive (two nodes of the quotient's carry-save tree that the correction absorbs, and the tile's reset register stuck at 1). The bar is met at both levels.
 - The bench takes 40 to 42 s on a busy machine against the 40 s aimed at.
 - The top's hand-off views (`make top-views`) and layout picture (`make top-picture`) have not been built, since the top has no final database.
