@@ -87,8 +87,6 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # ECO on the routed top, timed on extracted parasitics
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
-# Slew, capacitance and fanout repair, which the global routing stage leaves out here
-export ECO_REPAIR_DESIGN = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

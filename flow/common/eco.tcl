@@ -29,8 +29,7 @@ proc eco_report {} {
 eco_report
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-# A level whose global routing stage skipped its own repair (ECO_REPAIR_DESIGN = 1) has its slew,
-# capacitance and fanout repaired here first, on the extracted wires
+# A round with ECO_REPAIR_DESIGN = 1 repairs slew, capacitance and fanout first, on the extracted wires
 set repair_design [expr {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)}]
 set repair [expr {$repair_design || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin
     || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
@@ -113,8 +112,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# A level with two rounds names the first one's database
+set output 5_route
+if {[info exists ::env(ECO_OUTPUT)]} {
+    set output $::env(ECO_OUTPUT)
+}
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
 
 # Slack after the repair, from a new extraction once the database is written
 if {$repair} {

@@ -2,7 +2,11 @@
 # database, so the database is written first
 
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set input 5_3_fillcell
+if {[info exists ::env(ECO_INPUT)]} {
+    set input $::env(ECO_INPUT)
+}
+read_db $::env(RESULTS_DIR)/$input.odb
 
 # Sign-off extracts with the kit's rules and these via resistances (ohms), which the technology LEF lacks
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
