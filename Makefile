@@ -30,7 +30,7 @@ check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if
 	RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check_$(basename $(2))_$(3)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-route tile-final tile-views tile-picture
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-picture tile-place-views test
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-write-views top-picture tile-place-views test
 
 # The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 .PHONY: all
@@ -162,6 +162,10 @@ top-picture: top-final
 
 # Hand-off views of the top, one session a corner, in build/views/top
 top-views: top-final
+	$(MAKE) --no-print-directory top-write-views
+
+# The views of the top's final database as it stands, without its stages
+top-write-views:
 	$(call view,bcu_top,slow)
 	$(call view,bcu_top,fast)
 	$(call view,bcu_top,typical)
