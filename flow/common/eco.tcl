@@ -130,3 +130,9 @@ if {$repair} {
     }
     eco_report
 }
+
+# Worst paths left, for the run record
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
