@@ -50,3 +50,78 @@ Detailed routing was started from grt 5 with timing not met. A repair on the glo
 routing session itself, and there, in grt 2, the flow's ``repair_design`` alone took 15 minutes and the
 rerouting after it had not finished 20 minutes later. The ECO stage repairs on extracted wires instead, at
 the cost of routing its changes again in detail.
+
+Detailed routing
+----------------
+
+The flow's detailed routing (``make top-orfs-do-5_2_route``) took 84 minutes and ended clean after five
+iterations, with no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 14258.      (iteration 0)
+    [INFO DRT-0199]   Number of violations = 1567.
+    [INFO DRT-0199]   Number of violations = 727.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 965589 um.
+    Total number of vias = 492152.
+    [INFO ANT-0002] Found 0 net violations.
+
+The overflow that global routing left at the east end of the spine was therefore resolved by the detailed
+router. The review finding P7 (demand along the spine at the constant store) is covered by this run.
+
+ECO, first round (flow's mode)
+------------------------------
+
+On the extracted wires of the routed top, before any repair, the flow's mode read::
+
+    ECO slow: setup WNS -115.0 ps, TNS -815.1 ps, hold WNS -141.9 ps
+    ECO fast: setup WNS 88.5 ps, TNS 0.0 ps, hold WNS -105.5 ps
+
+``repair_design`` inserted 173 buffers on 213 nets (218 slew and 2 capacitance violations, the scan enable's
+tree among them) in 12 s. ``repair_timing`` left four setup endpoints on a clock gate's enable at -21.8 ps
+(``RSZ-0062``) and closed hold to its 3 ps margin with 3,422 hold buffers. Detailed routing of the 5,711 nets
+that lost their wires took six iterations (13,107 markers, then 872, 542, 17, 4, 1, 0), and the whole round
+took 1 h 24 min. Extracted again, the round ended far worse in setup::
+
+    ECO slow: setup WNS -382.6 ps, TNS -27224.4 ps, hold WNS -14.6 ps
+    ECO fast: setup WNS 53.4 ps, TNS 0.0 ps, hold WNS -26.2 ps
+
+The worst paths end on the write data of ``constant_store.half[0]`` (``wd_in``) and on ``sequencer.ack``. The
+worst of them, from ``input_register.write_data[190]`` in column 2, passes eleven hold buffers in series
+(about 230 ps at SS) and then a string of BUFx2 cells that each drive 43 to 52 fF of wire, with slews of
+300 to 344 ps::
+
+     1   52.0  343.8   80.1 1134.1 ^ hold24093/Y (BUFx2_ASAP7_75t_L)
+     1    2.6   36.6  236.6 1370.8 ^ hold26018/Y (BUFx2_ASAP7_75t_L)
+     1   46.6  311.3   84.7 1455.4 ^ place10383/Y (BUFx2_ASAP7_75t_L)
+     1   43.4  296.6  232.8 1688.3 ^ hold24094/Y (BUFx2_ASAP7_75t_L)
+     2    9.2   70.9  251.1 1939.4 ^ place10382/Y (BUFx2_ASAP7_75t_L)
+                53.5    3.1 1942.4 ^ constant_store.half[0].sram.macro/wd_in[190] (fakeram7_64x256)
+                            -382.6   slack (VIOLATED)
+
+The route from column 2 to the constant store in column 4 is long, and the hold buffers that the repair put
+on it were timed on estimated wires for their new nets, so their real loads were not seen. The SRAM's input
+pins need 50 ps of hold at every corner, which is what asked for the chains. The rerouting also added 85,000
+um of wire (965,589 to 1,050,900 um, 9%).
+
+The clock trunks came out slower than the tree step's estimate. The segment from the root to
+``clk_trunk_root_to_0_3_1`` took 51.1 ps at SS in the tree step's check and 112.1 ps once routed, at about the
+same load (18.8 and 20.0 fF). The trunk nets lost their non-default rule before global routing
+(``bcu_top-route-2.rst``), and their layers were left to the router; which layers they took has not been
+read yet. Hold at FF moved from +2.4 ps after the tree to -105.5 ps after routing.
+
+ECO, second round (functional mode)
+-----------------------------------
+
+The second round read the first round's database and crashed in setup repair, two minutes in, on 211 violating
+endpoints::
+
+    [INFO RSZ-0094] Found 211 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 16 out of 16 (100.00%) violating endpoints...   (first round)
+    Signal 11 received
+     7# rsz::RepairSetup::repairEndpoint(sta::Pin*, sta::Delay, float) in /usr/local/bin/openroad.bin
+
+In the functional mode the reset bound also misses, by 153.8 ps, on ``rst_n`` to the input port's reset
+synchronizer. The finish, the GDS and the whole signoff run of this pass were made from the first round's
+database, copied to ``5_route.odb`` by hand, since ``make top-route`` as committed runs the second round,
+which crashes on this database.

@@ -31,9 +31,17 @@ bcu_top place 9   detail pl.  stopped   n/a       n/a        0.19         n/a  n
 bcu_top place 10  placement   +100.9    0         -19.7      0.19         n/a  5,545 um2  bcu_top-route-2.rst
 bcu_top cts 6     clock tree  -58.4     -150.2    +2.4       n/a          n/a  6,779 um2  bcu_top-route-2.rst
 bcu_top grt 2     global rt.  n/a       n/a       n/a        236          n/a  n/a        bcu_top-route-2.rst
+bcu_top grt 3     global rt.  stopped   n/a       n/a        236          n/a  n/a        bcu_top-route-3.rst
+bcu_top grt 4     global rt.  stopped   n/a       n/a        236          n/a  n/a        bcu_top-route-3.rst
+bcu_top grt 5     global rt.  -261.9 *  -4,341 *  -127.5 *   236          n/a  n/a        bcu_top-route-3.rst
+bcu_top route 1   routed      -115.0 *  -815.1 *  -105.5 *   0            n/a  n/a        bcu_top-route-3.rst
+bcu_top eco 1     ECO         -382.6 *  -27,224 * -26.2 *    0            n/a  n/a        bcu_top-route-3.rst
+bcu_top eco 2     ECO         crashed   n/a       n/a        n/a          n/a  n/a        bcu_top-route-3.rst
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
-The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
+Figures marked * are the flow's own mode (scan enable and test mode free), timed by the ECO stage's own
+extraction or on global routes, not by sign-off. In the top's routed and ECO rows, the Overflow column gives
+the detailed router's last marker count, and DRC is left to sign-off. The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
 on the SRAM's typical-only view, so they are estimates. Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
 flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-check-1.rst (the floorplan check),
 four_state-1.rst (the four-state reset simulation), scan_shift-1.rst and scan_shift-2.rst (the scan shift
