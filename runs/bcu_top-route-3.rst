@@ -107,8 +107,11 @@ um of wire (965,589 to 1,050,900 um, 9%).
 The clock trunks came out slower than the tree step's estimate. The segment from the root to
 ``clk_trunk_root_to_0_3_1`` took 51.1 ps at SS in the tree step's check and 112.1 ps once routed, at about the
 same load (18.8 and 20.0 fF). The trunk nets lost their non-default rule before global routing
-(``bcu_top-route-2.rst``), and their layers were left to the router; which layers they took has not been
-read yet. Hold at FF moved from +2.4 ps after the tree to -105.5 ps after routing.
+(``bcu_top-route-2.rst``), and their layers were left to the router. Read from the final DEF, the root's net
+of the core clock (``clk_trunk_root_out``, the root buffer to its two first repeaters, about 220 um apart)
+has 373.7 um of wire, 143.8 um of it on M5 across the spine and 160.0 um on M6, and the trunk's 34 nets
+run mostly on M4 (2,070 um of about 3,380 um). The root sits between the SRAM columns, where the detailed
+router had the most to resolve. Hold at FF moved from +2.4 ps after the tree to -105.5 ps after routing.
 
 ECO, second round (functional mode)
 -----------------------------------
@@ -125,3 +128,35 @@ In the functional mode the reset bound also misses, by 153.8 ps, on ``rst_n`` to
 synchronizer. The finish, the GDS and the whole signoff run of this pass were made from the first round's
 database, copied to ``5_route.odb`` by hand, since ``make top-route`` as committed runs the second round,
 which crashes on this database.
+
+Finish, views and checks
+------------------------
+
+``make top-orfs-do-finish`` and ``do-gds`` took ten minutes. The views took one session a corner
+(``make top-write-views``). The typical one first stopped, since the top's configuration had no
+``TYPICAL_LIB_FILES``; it now has them, and that view was written again on its own. The project's final check
+of the top (``make final-check-top``) passed 29 items, all of them report-only apart from the SLVT share::
+
+    pass  SLVT share 2542 of 47237 standard cells, 5.4% (at most 25%)
+    pass  SS func, clk: late insertion 494.1 to 538.0 ps (mean 506.3) at 16 bcu_tile clock pins, skew 44.0 ps
+    pass  SS func, clk: late insertion 718.2 to 859.4 ps (mean 756.4) at 4 fakeram7_64x256 clock pins, skew 141.2 ps
+    pass  SS func, clk: late insertion 667.5 to 882.7 ps (mean 703.8) at 6625 registers, skew 215.2 ps
+    pass  SS func: the SDC sets no set_max_transition -clock_path, so no clock slew is limited; worst clock-tree slew 317.8 ps
+
+Sign-off's own clock slew limit (60 ps) is not the SDC's, so the final check reports the slew and does not
+judge it, while sign-off's clocks check fails on it (``bcu_top-signoff-1.txt``).
+
+The whole signoff run of the top (``bcu_top-signoff-1.txt``) found no configuration for the top's clock-domain
+crossings. The configuration now lists them (the three synchronizers, both resets in the functional mode, and
+the configuration registers as static), and ``signoff run signoff/bcu_top.toml --only crossings`` then passed
+6 of 6 items, with the static entry taken on its reason.
+
+Flat timing (``make flat-timing``) on the final netlists of both levels, functional mode at SS::
+
+    FAIL  func at SS: setup WNS -382.6 ps, TNS -27599.8 ps
+    FAIL  func at SS: hold WNS -25.1 ps, TNS -1345.4 ps
+        -0.9 ps  slot[15].tile/correct.result[30]$_DFF_P_/CLK to slot[15].port.result[30]$_DFF_P_/D
+        -6.1 ps  scan_in[26] to slot[3].tile/ring_node.mu_low[22]$_DFF_P_/SI
+
+Not done in this pass: a second ECO round that completes, any change to the trunk's routing, and ``make
+signoff`` end to end.

@@ -47,5 +47,5 @@ flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-chec
 four_state-1.rst (the four-state reset simulation), scan_shift-1.rst and scan_shift-2.rst (the scan shift
 simulation, on the placed top and after the top's clock tree run 6), bench-1.rst
 (the bench brought to the input stage, and the mutants of both levels), bench-2.rst (the bench's core reset
-with constant beats in flight), mutant_proof-1.rst (the proof that the surviving top mutant is equivalent in
+with constant beats in flight), bcu_top-signoff-1.txt (the top's first whole signoff run), mutant_proof-1.rst (the proof that the surviving top mutant is equivalent in
 the functional mode).

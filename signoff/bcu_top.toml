@@ -30,3 +30,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains are stitched after global placement"
+
+# Clock-domain crossings of the functional mode. Shift mode bypasses the reset synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_return.run", "sequencer.ack", "sequencer.const_error"]
+reason = "CTRL.run into the core, and the core's acknowledge and STATUS.const_error into the ring, are levels held until the far side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.sync_stage1", "core_reset_sync.sync_stage2", "input_port_reset_sync.sync_stage1", "input_port_reset_sync.sync_stage2", "output_port_reset_sync.sync_stage1", "output_port_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset_sync.sync_stage1", "ring_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "the ring reset asserts asynchronously and is released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_entry.recip[*].high", "ring_entry.recip[*].low", "ring_entry.constant_set", "ring_entry.last_limb"]
+reason = "RECIP and JOB are written on the ring clock only while run and the acknowledge are both low, and the core reads them only after run has passed its synchronizer"

@@ -25,6 +25,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(VIEWS)/bcu_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(VIEWS)/bcu_tile_ff.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(VIEWS)/bcu_tile_tt.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

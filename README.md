@@ -6,7 +6,11 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red), from `make tile-final` on the flow of commit 826c943, with the tile RTL of commit b5b8957. `make tile-picture` draws it again.
 
-**Status: not signed off.** The tile is routed to GDS with its hand-off views, and its whole `signoff run` gives SIGNOFF PASS (runs/bcu_tile-signoff-1.txt), although two of the project's own targets for it (62% utilization and the planned outline) are missed. The top now has its clock trees as the plan gives them and closes setup and hold in the flow's mode at the end of the tree step, and its global routing ends with a small overflow left to the detailed router. The top is not routed to GDS yet, so it has no whole sign-off run. The open items are listed below and in `signoff/pending`. Figures below come from the runs named. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
+![Routed top](runs/pictures/bcu_top_route.png)
+
+The routed top (822.8 by 189.9 um, M6 wires in green and M7 in purple, with the sixteen tiles and four SRAMs under them), from the first ECO round of the flow of commit 2ae33f2 on clock tree run 6 (runs/bcu_top-route-3.rst). `make top-picture` draws it again.
+
+**Status: not signed off.** The tile is routed to GDS with its hand-off views, and its whole `signoff run` gives SIGNOFF PASS (runs/bcu_tile-signoff-2.txt), although two of the project's own targets for it (62% utilization and the planned outline) are missed. The top is now routed to GDS for the first time, with no routing violation, but its timing is far from closed: after the first ECO round, setup misses by 382.6 ps at SS on the constant store's write data, where the round's hold buffers sit on long wires, and the clock trunks routed slower than the tree step estimated (runs/bcu_top-route-3.rst). Its whole `signoff run` therefore fails (runs/bcu_top-signoff-1.txt). The open items are listed below and in `signoff/pending`. Figures below come from the runs named. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
 
 ## Targets and results
 
@@ -16,10 +20,13 @@ The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red
 | Hold at FF (tile, routed, extracted) | WNS >= 0 | +9.2 ps | runs/bcu_tile-route-1.rst |
 | Accumulate loop, worst slack at SS (tile) | one cycle | +372.6 ps on the final tile (the own final check) | `make final-check-tile` |
 | SLVT share, tile | at most 25% | 13.5% routed | `make final-check-tile` |
-| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (its DRC judges 36 of the tile's 70 windows, as the command does) | `signoff run signoff/bcu_tile.toml --record`, flow and RTL of commit 85caea0, runs/bcu_tile-signoff-1.txt |
+| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (its DRC judges 36 of the tile's 70 windows, as the command does) | `signoff run signoff/bcu_tile.toml` (signoff 1.6d) on the tile of flow and RTL commit 85caea0, runs/bcu_tile-signoff-2.txt |
 | Core clock, setup at SS (top, placed, routed tile's views, ideal clock) | WNS >= -50 ps after placement | +100.9 ps, TNS 0 | runs/bcu_top-route-2.rst, placement run 10 |
-| Top clock tree | trunk along the spine, balanced against the tiles | groups of sinks within 610 to 634 ps at SS, hold repaired with 7,623 buffers; setup -58.4 ps at SS on the `rst_n` bound only, hold +2.4 ps at FF | runs/bcu_top-cts-3.rst, runs/bcu_top-route-2.rst (run 6) |
-| Top global routing | no overflow | 236 tracks of overflow after fifteen extra iterations (from 23,000 with the 52 um spine) | runs/bcu_top-route-1.rst, runs/bcu_top-route-2.rst |
+| Top clock tree | trunk along the spine, balanced against the tiles | groups of sinks within 610 to 634 ps at SS after the tree step; routed, the registers' arrivals spread over 215.2 ps at SS and the worst clock slew is 201.6 ps at TT against sign-off's 60 ps | runs/bcu_top-cts-3.rst, runs/bcu_top-route-2.rst (run 6), runs/bcu_top-route-3.rst |
+| Top global routing | no overflow | 236 tracks of overflow after fifteen extra iterations (from 23,000 with the 52 um spine), all at the east end of the spine | runs/bcu_top-route-2.rst, runs/bcu_top-route-3.rst |
+| Top detailed routing | no violation | 0 after five iterations (84 min), 0 again after the first ECO round | runs/bcu_top-route-3.rst |
+| Core clock, setup at SS (top, routed, after the first ECO round) | WNS >= 0 | -382.6 ps, 205 of 18,924 endpoints miss (sign-off's figure) | runs/bcu_top-signoff-1.txt |
+| Hold at FF (top, routed, after the first ECO round) | WNS >= 0 | -26.2 ps, 112 endpoints miss (sign-off's figure) | runs/bcu_top-signoff-1.txt |
 | Whole sign-off, top | SIGNOFF PASS | not run: the top is not routed to GDS | signoff/pending |
 | Tile utilization | 62% final | 59.7% routed | `make final-check-tile` |
 | Tile outline | about 86 x 57 um, 1.5:1 | 95.1 x 63.5 um, 1.50:1 | runs/bcu_tile-place-1.rst |
@@ -29,7 +36,7 @@ The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red
 | Mutants, top | 85% of 30 and 70% of 20 caught | 29 of 30, 20 of 20 in control logic, the survivor proven equivalent in the functional mode | runs/bench-1.rst, CI, runs/mutant_proof-1.rst |
 | Mutants, tile | 85% of 30 and 70% of 20 caught | 28 of 30, 18 of 20 in control logic | runs/bench-1.rst, CI |
 | Coverage | 90% of lines and branches | top 100% and 99.5%, tile 100% and 100%, no exclusions | `signoff run --only coverage` at both levels, in CI |
-| SLVT share, top | at most 25% | 5.5% after the clock tree | runs/bcu_top-route-2.rst |
+| SLVT share, top | at most 25% | 5.4% routed | `make final-check-top`, runs/bcu_top-route-3.rst |
 | Top outline | about 750 x 175 um (revised plan) | 822.8 x 189.9 um | runs/bcu_top-route-2.rst |
 | Cells, whole unit | about 385,000 | 16 x 22,204 + 26,732 = 381,996 at the first synthesis | runs/size.rst |
 | Reset behaviour, four-state | no control output unknown after reset | passes in three reset orders | `scripts/four_state.sh`, runs/four_state-1.rst |
@@ -75,12 +82,12 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 
 ## Open
 
-- The top is not routed to GDS. Its global routing ends with 236 tracks of overflow (M2 44, M4 63, M5 95, M6 34), left to the detailed router. The global routing stage's own repair and rerouting had not finished when these figures were written, so detailed routing has not started. There is therefore no top GDS, no top hand-off views and no whole `signoff run` of the top (runs/bcu_top-route-2.rst).
-- After the top's tree step, setup misses by 58.4 ps at SS on the functional mode's 1000 ps bound from `rst_n` to the input port's reset synchronizer, which the flow's own mode does not carry. The top's ECO stage now repairs in the functional mode, but it has not run.
-- The clock roots' non-default rules are taken off before global routing, since the router would otherwise drop them one net at a time with another round of its iterations.
-- Flat timing of the whole unit has run only on placed trial databases, not on final netlists. `make signoff` has not been run end to end.
+- The top's timing after routing. Routed and extracted, before any ECO, the top missed setup by 115.0 ps at SS and hold by 105.5 ps at FF in the flow's mode, against -58.4 and +2.4 ps after the tree step. The first ECO round closed hold with 3,422 buffers, but those on the constant store's write data sit in chains on long wires, and once routed again setup misses by 382.6 ps at SS (205 endpoints), with 486 pins over the slew limit. The second round, in the functional mode, crashed in OpenROAD's setup repair (signal 11), so the finish, GDS, views and signoff run of the top come from the first round's database, copied to `5_route.odb` by hand (runs/bcu_top-route-3.rst).
+- The clock trunks routed slower than the tree step estimated. The core clock's root net runs 373.7 um for about 220 um, and the trunk runs mostly on M4, so the registers' arrivals spread over 215.2 ps at SS and clock slews reach 201.6 ps at TT against sign-off's 60 ps. The trunk's non-default rules are taken off before global routing, since the router would otherwise drop them one net at a time with another round of its iterations, and its layers are left to the router. The next pass is to route the trunk first, on M6 and M7 with its rule, and to give the SRAMs' 50 ps input hold to the clock rather than to buffer chains.
+- The reset bound of the functional mode still misses: recovery at SS is -99.9 ps on `rst_n` to the input port's reset synchronizer.
+- The top's whole signoff run predates its clock-domain crossing entries, so its crossings check failed there; `signoff run --only crossings` with the entries passes (6 of 6, the configuration crossings taken as static on their reason).
+- Flat timing of the whole unit on the final netlists misses as the top does (functional mode at SS: setup -382.6 ps, hold -25.1 ps). `make signoff` has not been run end to end.
 - The tile is 95.1 by 63.5 um against the planned 86 by 57 um, because its synthesized area (3,009 um2) already exceeds 62% of the planned core, and it ends at 59.7% utilization routed against 62%. The top grows with it, and with the 60 um spine, to 822.8 by 189.9 um, an aspect ratio of 4.3:1 against about 5:1.
 - The reset synchronizers' flops (four synchronizers, eight flops) are asynchronous-reset flops with no scan twin and stay off the chains, as do the first stages of the three data synchronizers.
 - One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in CI and in `make signoff`. Debian has no package of SymbiYosys, so `.ci/run` stops when the machine image lacks `sby`, as it does for the other EDA tools. Two of the tile's mutants survive (two nodes of the quotient's carry-save tree that the correction absorbs, and the tile's reset register stuck at 1). The bar is met at both levels.
 - The bench takes 40 to 42 s on a busy machine against the 40 s aimed at.
-- The top's hand-off views (`make top-views`) and layout picture (`make top-picture`) have not been built, since the top has no final database.
