@@ -151,12 +151,19 @@ crossings. The configuration now lists them (the three synchronizers, both reset
 the configuration registers as static), and ``signoff run signoff/bcu_top.toml --only crossings`` then passed
 6 of 6 items, with the static entry taken on its reason.
 
-Flat timing (``make flat-timing``) on the final netlists of both levels, functional mode at SS::
+The whole signoff run ended with SIGNOFF FAIL after 54 minutes: 25 checks passed, DRC (3,247 s), LVS,
+routing, drop and levels among them, and slack, electrical, clocks, crossings and record failed. The record
+check fails because ``runs/signoff.csv`` has no row for the top yet.
+
+Flat timing (``make flat-timing``) on the final netlists of both levels, 27 items passed and 5 failed::
 
     FAIL  func at SS: setup WNS -382.6 ps, TNS -27599.8 ps
     FAIL  func at SS: hold WNS -25.1 ps, TNS -1345.4 ps
+    FAIL  func at FF: hold WNS -34.8 ps, TNS -3737.5 ps
+    FAIL  shift at SS: hold WNS -15.8 ps, TNS -624.9 ps
+    FAIL  shift at FF: hold WNS -34.8 ps, TNS -2438.4 ps
         -0.9 ps  slot[15].tile/correct.result[30]$_DFF_P_/CLK to slot[15].port.result[30]$_DFF_P_/D
-        -6.1 ps  scan_in[26] to slot[3].tile/ring_node.mu_low[22]$_DFF_P_/SI
+       -28.3 ps  slot[11].tile/ring_node.out_data[38]$_DFF_P_/CLK to slot[12].tile/ring_node.out_data[38]$_DFF_P_/D
 
 Not done in this pass: a second ECO round that completes, any change to the trunk's routing, and ``make
 signoff`` end to end.

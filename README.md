@@ -27,7 +27,7 @@ The routed top (822.8 by 189.9 um, M6 wires in green and M7 in purple, with the 
 | Top detailed routing | no violation | 0 after five iterations (84 min), 0 again after the first ECO round | runs/bcu_top-route-3.rst |
 | Core clock, setup at SS (top, routed, after the first ECO round) | WNS >= 0 | -382.6 ps, 205 of 18,924 endpoints miss (sign-off's figure) | runs/bcu_top-signoff-1.txt |
 | Hold at FF (top, routed, after the first ECO round) | WNS >= 0 | -26.2 ps, 112 endpoints miss (sign-off's figure) | runs/bcu_top-signoff-1.txt |
-| Whole sign-off, top | SIGNOFF PASS | not run: the top is not routed to GDS | signoff/pending |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed (DRC, LVS, routing, drop, levels among them), failed slack, electrical, clocks, crossings (configuration since added) and record | `signoff run signoff/bcu_top.toml` on the first ECO round's database, runs/bcu_top-signoff-1.txt |
 | Tile utilization | 62% final | 59.7% routed | `make final-check-tile` |
 | Tile outline | about 86 x 57 um, 1.5:1 | 95.1 x 63.5 um, 1.50:1 | runs/bcu_tile-place-1.rst |
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench` |
@@ -86,7 +86,8 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 - The clock trunks routed slower than the tree step estimated. The core clock's root net runs 373.7 um for about 220 um, and the trunk runs mostly on M4, so the registers' arrivals spread over 215.2 ps at SS and clock slews reach 201.6 ps at TT against sign-off's 60 ps. The trunk's non-default rules are taken off before global routing, since the router would otherwise drop them one net at a time with another round of its iterations, and its layers are left to the router. The next pass is to route the trunk first, on M6 and M7 with its rule, and to give the SRAMs' 50 ps input hold to the clock rather than to buffer chains.
 - The reset bound of the functional mode still misses: recovery at SS is -99.9 ps on `rst_n` to the input port's reset synchronizer.
 - The top's whole signoff run predates its clock-domain crossing entries, so its crossings check failed there; `signoff run --only crossings` with the entries passes (6 of 6, the configuration crossings taken as static on their reason).
-- Flat timing of the whole unit on the final netlists misses as the top does (functional mode at SS: setup -382.6 ps, hold -25.1 ps). `make signoff` has not been run end to end.
+- Flat timing of the whole unit on the final netlists misses as the top does: setup -382.6 ps at SS, hold -34.8 ps at FF in both modes, and -28.3 ps on the ring from tile 11 to tile 12 (`make flat-timing`, 27 items passed, 5 failed). `make signoff` has not been run end to end.
+- The top has no row in `runs/signoff.csv` yet, so sign-off's record check fails. Its figures are to be recorded by the first whole run after its timing closes.
 - The tile is 95.1 by 63.5 um against the planned 86 by 57 um, because its synthesized area (3,009 um2) already exceeds 62% of the planned core, and it ends at 59.7% utilization routed against 62%. The top grows with it, and with the 60 um spine, to 822.8 by 189.9 um, an aspect ratio of 4.3:1 against about 5:1.
 - The reset synchronizers' flops (four synchronizers, eight flops) are asynchronous-reset flops with no scan twin and stay off the chains, as do the first stages of the three data synchronizers.
 - One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in CI and in `make signoff`. Debian has no package of SymbiYosys, so `.ci/run` stops when the machine image lacks `sby`, as it does for the other EDA tools. Two of the tile's mutants survive (two nodes of the quotient's carry-save tree that the correction absorbs, and the tile's reset register stuck at 1). The bar is met at both levels.
