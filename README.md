@@ -67,7 +67,8 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make tile-place`, `make tile-check` | the tile from RTL to detailed placement, and its checks in both modes |
 | `make tile-final`, `make tile-views` | the tile through clock tree, routing, the ECO stage and GDS, then its LEF, Liberty at SS, FF and TT (one session a corner), netlist, SPEF and SDC in `build/views` |
 | `make tile-place-views` | estimated LEF and Liberty of the placed tile, for starting the top before the tile is routed |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top with the tile as a hardened block, from synthesis to placement, clock trees, routing with its ECO stage, and GDS |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top with the tile as a hardened block, from synthesis to placement, clock trees, routing (its own global routing stage, then the flow's detailed routing) with two ECO rounds (the flow's mode, then the functional mode), and GDS |
+| `make top-write-views` | the top's views from its final database as it stands, without running its stages again |
 | `make final-check-tile`, `make final-check-top`, `make flat-timing` | the project's own checks of a level's final database (SLVT share, utilization, clock skew, insertion and slew, accumulate loop slack) and the flat timing of the whole unit |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs `signoff run` on the tile and the top and the project's own scripts, failing at the end if any failed |
 | `scripts/four_state.sh`, `scripts/scan_shift.sh` | the four-state reset simulation (Icarus) and the scan shift simulation of every chain at gate level |
