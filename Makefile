@@ -32,7 +32,7 @@ check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if
 	RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check_$(basename $(2))_$(3)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-route tile-final tile-views tile-picture
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-write-views top-picture tile-place-views test
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-write-views top-picture tile-place-views tile-cts-views test
 
 # The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 .PHONY: all
@@ -101,16 +101,23 @@ tile-picture: tile-final
 	klayout -zz -r flow/common/picture.py -rd def=$(call results,bcu_tile)/6_final.def -rd lefs=$(tile_lefs) \
 		-rd layers=OUTLINE:M4:M5 -rd width=900 -rd height=600 -rd png=$(BUILD)/bcu_tile/bcu_tile_route.png
 
-# Estimated views from the placed tile, so that the top can be synthesized and placed before the tile is routed
-tile-place-views:
-	mkdir -p $(BUILD)/views
-	$(call orfs,bcu_tile) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	cp $(call results,bcu_tile)/bcu_tile_slow.lib $(BUILD)/views/bcu_tile_ss.lib
-	$(call orfs,bcu_tile) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	cp $(call results,bcu_tile)/bcu_tile_fast.lib $(BUILD)/views/bcu_tile_ff.lib
-	$(call orfs,bcu_tile) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
-	cp $(call results,bcu_tile)/bcu_tile_typical.lib $(BUILD)/views/bcu_tile_tt.lib
+# Estimated views of the placed tile (tile-place-views) or of its tree step (tile-cts-views), so that the top
+# can start before the tile is routed. They come from views.tcl, as the final views do, since the flow's own
+# abstract step reads the stage's SDC with the clocks' driving cell.
+estimated_views = for corner in slow fast typical; do \
+		VIEWS_STAGE=$(1) $(call view,bcu_tile,$$corner) || exit 1; \
+	done; \
+	mkdir -p $(BUILD)/views; \
+	cp $(call results,bcu_tile)/bcu_tile_slow.lib $(BUILD)/views/bcu_tile_ss.lib; \
+	cp $(call results,bcu_tile)/bcu_tile_fast.lib $(BUILD)/views/bcu_tile_ff.lib; \
+	cp $(call results,bcu_tile)/bcu_tile_typical.lib $(BUILD)/views/bcu_tile_tt.lib; \
 	cp $(call results,bcu_tile)/bcu_tile.lef $(BUILD)/views/bcu_tile.lef
+
+tile-place-views:
+	$(call estimated_views,3_place)
+
+tile-cts-views:
+	$(call estimated_views,4_cts)
 
 # Top
 top-synth:

@@ -39,3 +39,8 @@ name = ["ring_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at 62% utilization: 3,379 um2 of routed cells on a 1.5:1 die with its 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 5800.0

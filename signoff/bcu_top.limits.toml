@@ -89,3 +89,9 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_min_residues_per_cycle"
 min = 0.99
+
+# Outline from tiles at 62% utilization (5,800 um2, 1.5:1): two rows of eight with channels of at most
+# 8 um, the 60 um spine and the 10 um east and west edges
+[[goal]]
+figure = "die_area_um2"
+max = 154100.0

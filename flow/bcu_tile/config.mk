@@ -33,9 +33,14 @@ export MAX_SLVT_PCT = 25
 export POST_SYNTH_TCL = $(COMMON)/vt_share.tcl
 
 # Floorplan: the outline is sized for the final utilization, after the growth of the scan netlist's area by
-# repair, clock tree and hold buffers
-export FINAL_UTILIZATION = 62
-export FINAL_AREA_GROWTH = 1.12
+# repair, clock tree and hold buffers. The growth is the one measured on the first routed tile: 3,147 um2 of
+# scan netlist became 3,400 um2 of routed cells, 33 um2 of them taps (1.07 without the taps, where 1.12 had
+# been assumed and left the tile at 59.7%; runs/bcu_tile-route-1.rst). The taps are counted after the sizing,
+# so the target is set 0.2 points under 62: the routed tile of 3,380 to 3,400 um2 then lands at 62.0 to 62.3%
+# of a 5,454 um2 core, on a die of 93.15 by 62.1 um (5,785 um2, under the specification's 5,800 um2 goal).
+# At 62 the core would be 5,444 um2 and 3,400 um2 of cells 62.45%, at the upper end of the final check's band.
+export FINAL_UTILIZATION = 61.8
+export FINAL_AREA_GROWTH = 1.07
 export TILE_ASPECT = 1.5
 export TILE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl

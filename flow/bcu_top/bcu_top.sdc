@@ -88,12 +88,14 @@ set_output_delay {*}$ring -max $ring_budget [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Resets, timed as inputs in shift mode, where test_mode passes them straight to the reset trees, and from
-# the clocks' edge at the pins otherwise, where they only assert the synchronizers and their bound below
-# counts from the pins
+# the clocks' edge at the pins in the functional mode, where they only assert the synchronizers and their
+# bound below counts from the pins. The flow times them as shift mode does, so that its hold repair pads the
+# synchronizers' removal, which only shift mode checks: left to the functional timing, it missed by 40.3 ps
+# at SS (runs/bcu_top-signoff-3.txt).
 set core_reset [expr {$mode eq "shift" ? $shift_budget : 0}]
 set ring_reset [expr {$mode eq "shift" ? $shift_budget : 0}]
-set core_reset_clock [expr {$mode eq "shift" ? $core : [list -clock clk]}]
-set ring_reset_clock [expr {$mode eq "shift" ? $ring : [list -clock ring_clk]}]
+set core_reset_clock [expr {$mode eq "func" ? [list -clock clk] : $core}]
+set ring_reset_clock [expr {$mode eq "func" ? [list -clock ring_clk] : $ring}]
 set_input_delay {*}$core -max $core_reset [get_ports test_mode]
 set_input_delay {*}$core -min 0 [get_ports test_mode]
 set_input_delay {*}$core_reset_clock -max $core_reset [get_ports rst_n]
@@ -109,14 +111,16 @@ set_input_delay {*}$ring_reset_clock -min 0 [get_ports ring_rst_n]
 # ports would also reach the test-mode bypass to the ports that close in reset, whose output budgets it
 # cannot meet and which only shift mode uses. Left out of the flow, the bound missed by 99.9 ps at SS
 # (runs/bcu_top-signoff-1.txt).
+# In the flow the delays count from the mean arrival, whose latency stays in the arrival under
+# -ignore_clock_latency, so the bound adds it back.
 if {$mode eq "func"} {
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-} elseif {$mode eq "flow"} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
-        -to [get_pins -hierarchical *_reset_sync/*/RESETN]
-}
-if {$mode ne "shift"} {
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+} elseif {$mode eq "flow"} {
+    set_max_delay [expr {1000 + [mean_clock_arrival clk slow]}] -ignore_clock_latency -from [get_ports rst_n] \
+        -to [get_pins -hierarchical *_reset_sync/*/RESETN]
+    set_max_delay [expr {1000 + [mean_clock_arrival ring_clk slow]}] -ignore_clock_latency -from [get_ports ring_rst_n] \
+        -to [get_pins -hierarchical *_reset_sync/*/RESETN]
 }
 
 # Scan: chains 0 to 9 on the core clock and 10, 11 on the ring clock, then each tile's four chains, two on

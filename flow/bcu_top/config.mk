@@ -15,7 +15,8 @@ export SDC_FILE = $(TOP_DIR)/bcu_top.sdc
 # The flow unsets SDC_FILE after synthesis, and the clock tree step reads the SDC again
 export TOP_SDC = $(SDC_FILE)
 export FLOW_COMMON = $(COMMON)
-export LAYER_PARASITICS_FILE = $(COMMON)/rc.tcl
+# Wire estimates fitted to the extracted routed top of the second pass (scripts/calibrate_rc.tcl)
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/rc_calibrated.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(VIEWS)/bcu_tile.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(VIEWS)/bcu_tile_ss.lib
 export ADDITIONAL_GDS = $(VIEWS)/bcu_tile.gds
@@ -44,6 +45,11 @@ export TOP_MARGIN_X = 10.0
 export TOP_MARGIN_Y = 1.5
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+# The I/O placement after the first global placement places the pins again, within the sides that pins.tcl
+# sets, but on the platform's M4 and M5 unless told the floorplan's layers, which it does not see
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
 # Widths of the fences of the input stage and the output buffer at the ends of the spine, for about a third
 # of their area in cells

@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 TARGETS = {
     "bcu_tile": {
         "aspect": (1.45, 1.55),
+        "max_area_um2": 5800.0,
         "utilization": {"place": (50.0, 62.0), "final": (60.0, 64.0)},
         "max_layer": "M5",
         "supply_layer": "M5",
@@ -20,7 +21,7 @@ TARGETS = {
         "chains": 4,
     },
     "bcu_top": {
-        "size": ((712.0, 788.0), (166.0, 184.0)),
+        "max_area_um2": 154100.0,
         "max_layer": "M7",
         "supply_layer": "M9",
         "sides": [("in_*", "W"), ("out_*", "E"), ("*", "S")],
@@ -69,9 +70,9 @@ def check_outline(block, targets, stage, dbu):
     if "aspect" in targets:
         low, high = targets["aspect"]
         check(low <= width / height <= high, f"outline {width:.1f} x {height:.1f} um, aspect {width / height:.2f} in [{low}, {high}]")
-    if "size" in targets:
-        (wl, wh), (hl, hh) = targets["size"]
-        check(wl <= width <= wh and hl <= height <= hh, f"outline {width:.1f} x {height:.1f} um near 750 x 175 um")
+    if "max_area_um2" in targets:
+        limit = targets["max_area_um2"]
+        check(width * height <= limit, f"outline {width:.1f} x {height:.1f} um, {width * height:,.0f} um2 of at most {limit:,.0f}")
     if "utilization" in targets:
         core = block.getCoreArea()
         core_area = core.dx() * core.dy()
