@@ -73,10 +73,10 @@
       "+test=backpressure_l32",
       "+test=ring",
       "+test=stop",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets +seed=7",
-      "+test=handshake",
+      "+test=core_reset +verilator+rand+reset+2",
+      "+test=ring_reset +verilator+rand+reset+2",
+      "+test=both_resets +seed=7 +verilator+rand+reset+2",
+      "+test=handshake +verilator+rand+reset+2",
       "+test=constant_reset"
     ]
   },

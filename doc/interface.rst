@@ -77,31 +77,66 @@ CTRL.run in the ring domain and the core's acknowledge form a four-phase handsha
 
 The core leaves a data beat in the input stage while it would begin a new block and run is 0, while it would begin a new block and neither bank is empty, and, after a core reset, until the core has seen run at 0 and then at 1 again (see Resets). A beat that the core leaves waits in the stage, and the beats behind it wait too.
 
-The order between requests that meet is:
+The order between requests that meet on one resource is given below, with the testbench runs (``+test=NAME``) that show it.
 
-=====================================================  ===============================================================
-Requests                                               Outcome
-=====================================================  ===============================================================
-constant beat and the reads of a block begun           the constant waits until the root has taken the last factors
-constant beat inside a block                           taken, discarded, STATUS.const_error set
-first beat of a block and CTRL.run falling             order is free: a first beat taken by the core up to and in
-                                                       the cycle in which it first sees run at 0 begins a block
-                                                       that is completed and holds the acknowledge. A later one
-                                                       waits in the input stage until run is 1 again
-configuration write and CTRL.run = 1 on the ring       a write that enters the top node before the CTRL frame is
-                                                       performed before run takes effect. One that enters from the
-                                                       CTRL frame's entry until its return is refused
-CTRL.run write and the acknowledge                     the write takes effect at its return only when run equals the
-                                                       synchronized acknowledge, else it is refused
-read of any register and the core running              allowed; reads change nothing
-core reset and a transfer in progress                  the beat on the port is not accepted. Data beats in the
-                                                       input stage are dropped. A constant beat in the stage, or
-                                                       on the port in the cycle in which ``rst_n`` falls, is
-                                                       either written whole or dropped, and no other constant
-                                                       word changes; see Resets
-ring reset and a frame on the ring                     the frame is lost and returns nothing. A write that reached
-                                                       its node before the reset took effect there is performed
-=====================================================  ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Requests
+     - Outcome
+     - Runs
+   * - output beat held (``out_ready`` low) and beats in flight behind it
+     - The pipeline stops, and the output buffer keeps up to three beats behind the head. No beat is lost or reordered, and ``out_valid`` and ``out_data`` hold until the head is taken. A consumer may wait for ``out_valid`` before it raises ``out_ready``.
+     - ``backpressure_l1``, ``backpressure_l32``, ``stop``
+   * - write and read of one limb buffer bank
+     - They never meet. A bank is written only while it is empty or filling and read only while it is full or reading, from the cycle after its last write. A first beat for a bank that still holds a block waits in the input stage. A bank is empty again only once the read register has its last word, also under a stall.
+     - ``backpressure_l1`` (stalls at every phase of a block), ``backpressure_l32``, ``workload`` (blocks back to back)
+   * - write and read of the constant store
+     - They never meet, because constant beats are written only when no block is in progress (next rows)
+     - ``backpressure_l1``, ``stop``, ``constant_reset``
+   * - constant beat and the reads of a block begun
+     - The constant waits until the root has taken the last factors
+     - ``backpressure_l1``, ``stop``
+   * - constant beat inside a block
+     - Taken, discarded, STATUS.const_error set
+     - ``stop``
+   * - first beat of a block and CTRL.run falling
+     - Order is free. A first beat taken by the core up to and in the cycle in which it first sees run at 0 begins a block that is completed and holds the acknowledge. A later one waits in the input stage until run is 1 again.
+     - ``stop``, ``ring``, ``backpressure_l32``
+   * - configuration write and CTRL.run = 1 on the ring
+     - A write that enters the top node before the CTRL frame is performed before run takes effect. One that enters from the CTRL frame's entry until its return is refused.
+     - ``ring``
+   * - CTRL.run write and the acknowledge
+     - The write takes effect at its return only when run equals the synchronized acknowledge, else it is refused
+     - ``ring``, ``handshake``
+   * - read of any register and the core running
+     - Allowed. Reads change nothing.
+     - ``backpressure_l32`` (every tile's table read while blocks run), ``ring``
+   * - core reset and a transfer in progress
+     - The beat on the port is not accepted. Data beats in the input stage are dropped. A constant beat in the stage, or on the port in the cycle in which ``rst_n`` falls, is either written whole or dropped, and no other constant word changes (see Resets).
+     - ``core_reset``, ``constant_reset``
+   * - core reset and frames on the ring
+     - The ring is not reset. Frames are served, run and the configuration are kept, and the synchronized acknowledge reads 0 for at least one ring cycle.
+     - ``core_reset``
+   * - core reset and the run handshake, in any ``clk`` cycle from one before a CTRL.run write lands until the ring has taken the acknowledge
+     - Run keeps the value written. The acknowledge is cleared and then follows run again, which the ring sees within two ring cycles of the end of the reset's wait. No data beat is taken before the core has seen run at 0 and then at 1.
+     - ``handshake`` (``clk`` cycles -1 to 21 after the landing, run rising and falling)
+   * - ring reset and a frame on the ring
+     - The frame is lost and returns nothing. A write that reached its node before the reset took effect there is performed.
+     - ``ring_reset``, ``handshake``
+   * - ring reset and the run handshake, in any ring cycle around a CTRL.run write's landing
+     - Run is 0 after the reset. A CTRL.run = 1 write that reached the return node before the reset took effect there is performed, even if its response is lost, so the core may begin a block, which it completes with correct results before it drops the acknowledge.
+     - ``handshake`` (ring cycles -4 to 2 after the landing, run rising and falling)
+   * - ring reset and blocks in flight
+     - The core sees run fall, completes every block that has begun and stops. A first beat waiting in the input stage waits until run is 1 again.
+     - ``ring_reset``, ``handshake``
+   * - both resets
+     - The unit is stopped, with an empty input stage, empty banks and no frame on the ring
+     - ``both_resets``
+   * - a transfer in the first cycle after a reset's wait
+     - After a core reset, an input beat is accepted at once. A constant beat is then written, and a data beat waits until the core has seen run at 0 and then at 1. After a ring reset, a configuration write is performed when the core is stopped, and refused while it still completes blocks.
+     - ``core_reset``, ``ring_reset``, ``both_resets``
 
 Control ring
 ------------
@@ -170,13 +205,55 @@ ports held off in reset       ``in_ready``, ``out_valid``     ``ring_out_valid``
 
 Frames entered during a ring reset are dropped and return nothing. A frame entered during the wait may be dropped or served, so the host sends none until the wait is over. A transfer presented in the first cycle after the wait is taken as far as the rules above allow.
 
-A core reset alone drops every block in flight, the beats waiting in the input stage and both limb buffer banks, holds ``in_ready`` and ``out_valid`` at 0, clears the acknowledge and STATUS.const_error, and keeps the configuration registers and the constant store. After it, the acknowledge follows run as usual, but the core takes no data beat from the input stage until it has seen run at 0 and then at 1. The host must clear run, restart its source at a block boundary and set run again. The source offers no beat of the block that the reset cut off, because the input stage accepts up to two beats after the reset whatever run is, and those beats would begin a block once run is 1.
+A core reset alone drops every block in flight, the beats waiting in the input stage and both limb buffer banks, holds ``in_ready`` and ``out_valid`` at 0, clears the acknowledge and STATUS.const_error, and keeps the configuration registers and the constant store. The acknowledge stays low for more than a ring cycle, so STATUS reads it as 0 in at least one ring cycle, and the ring itself is not reset. After it, the acknowledge follows run as usual, but the core takes no data beat from the input stage until it has seen run at 0 and then at 1. The host must clear run, restart its source at a block boundary and set run again. The source offers no beat of the block that the reset cut off, because the input stage accepts up to two beats after the reset whatever run is, and those beats would begin a block once run is 1.
 
-A ring reset alone clears run, CTRL writes in flight and every frame on the ring, and keeps every datapath register. The synchronized acknowledge in the ring domain resets to 1, so configuration writes stay refused until the core's acknowledge has been seen at 0. The core sees run fall, finishes the blocks that have begun, and stops. A first beat waiting in the input stage waits until run is 1 again. Clock gates of the datapath registers stay closed during a ring reset.
+A ring reset alone clears run, CTRL writes in flight and every frame on the ring, and keeps every datapath register. The synchronized acknowledge in the ring domain resets to 1, so configuration writes stay refused until the core's acknowledge has been seen at 0. It takes the core's acknowledge again before the wait is over, so a configuration write in the first ring cycle after the wait is performed when the core is stopped and refused while the core still completes blocks. The core sees run fall, finishes the blocks that have begun, and stops. A first beat waiting in the input stage waits until run is 1 again. Clock gates of the datapath registers stay closed during a ring reset.
 
 Both resets together leave the unit stopped with an empty input stage and empty banks. The configuration registers and the constant store then hold what they held before, or unknown values after power-up.
+
+Testbench runs of the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each requirement on the resets has its runs of the top-level testbench (``+test=NAME``). Results are compared with the reference model's vectors, register reads with the values last written, and the ports with the rules above. Apart from the power-up of most runs, every core reset in the testbench lasts 16 ``clk`` cycles and every ring reset 4 ``ring_clk`` cycles, the minimum lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Requirement
+     - Runs
+     - What is checked
+   * - core reset alone, in mid-traffic
+     - ``core_reset``, ``constant_reset``
+     - A reset from a random phase of ``clk`` while beats flow both ways, one with the output held and one with beats waiting in the input stage. Blocks in flight and waiting beats are dropped, no block begins before run has been 0 and then 1, and the blocks after the restart give the model's results. Constant beats in the stage or on the port are written whole or dropped.
+   * - ring reset alone, in mid-traffic
+     - ``ring_reset``
+     - A reset from a random phase of ``ring_clk`` in the middle of a block with the output held, and frames sent in every ring cycle of the reset and its wait. Run is cleared, the blocks begun are completed with the model's results, the configuration reads back unchanged, and frames on the ring and a CTRL write in flight are lost.
+   * - no port accepts a transfer while the logic behind it is in reset
+     - every run
+     - ``in_ready`` and ``out_valid`` are 0 while ``rst_n`` is low, and ``in_ready`` until the sixth or seventh ``clk`` edge after the release. ``ring_out_valid`` is 0 while ``ring_rst_n`` is low, and frames entered in a ring reset or before the entry node's first edge after it return nothing.
+   * - an input beat in the first cycle after the core reset's wait
+     - ``core_reset``, ``both_resets``
+     - A constant beat and a data beat offered at the ninth edge after the release are accepted at that edge. The constant is used by the next block, and the data beat's block begins only after run has been 0 and then 1, with the model's results.
+   * - a ring write in the first cycle after the ring reset's wait
+     - ``ring_reset``, ``both_resets``
+     - A table write that enters at the seventh ring edge after the release, with a read of the same register behind it. It is refused while the core completes a block, and performed when the core is stopped, also after a lost CTRL write. A read at that edge after both resets.
+   * - both resets together at their minimum lengths
+     - ``both_resets``
+     - At power-up from time 0, each released after its own minimum count of edges, and three times in mid-traffic: together at a falling ``clk`` edge, the core's up to 30 ns after the ring's, and together at a random phase of both clocks. The unit is stopped with empty banks, and the next block gives the model's results.
+   * - the minimum lengths clear what a reset must clear in the other domain
+     - ``core_reset``
+     - STATUS reads enter at six ring edges in a row from the fall of a core reset with run at 1. At least one sees the acknowledge at 0, and reads of the configuration and CTRL return the values last written.
+   * - a random start state
+     - ``core_reset``, ``ring_reset``, ``both_resets``, ``handshake``
+     - These runs start with every register and memory bit random (Verilator's ``+verilator+rand+reset+2``), so the configuration, the constant store and every flop without a reset start random. ``both_resets`` powers up with both resets at their minimum lengths. The four-state simulation of the project starts from unknown values instead.
+   * - a reset in each cycle of a transfer between the clocks
+     - ``handshake``
+     - For run rising and falling, a core reset in each ``clk`` cycle from one before a CTRL.run write lands at the return node to 21 after it, which spans the core's synchronizer, the acknowledge and the ring's synchronizer. Then a ring reset in each ring cycle from 4 before the landing to 2 after it. Each trial checks the outcome given under Run, acknowledge and ordering, and blocks between the trials give the model's results.
 
 Latency and throughput
 ----------------------
 
 Without backpressure, the output beat of a coefficient has ``out_valid`` high at most 20 ``clk`` cycles after the limb buffer read of its last residue. With ``in_valid`` and ``out_ready`` held high, the unit reads one source residue every cycle, so it returns one beat every L cycles.
+
+The read is not seen at the ports. With the input stage empty and the unit running, the port accepts a block's last beat at edge A, the core takes it at A + 1 and writes it at A + 2, so the block's first read comes at edge A + 3 at the earliest and read n no earlier than A + 3 + n. The testbench's workload run counts the latency of every beat from those edges, which gives an upper bound, and prints the largest as ``LATENCY cycles N``.

@@ -226,6 +226,20 @@ module bcu_top_tb;
   int core_release_cycle = -1000;
   int glitch_percent = 20;
 
+  // Latency from the limb buffer read of a coefficient's last residue to out_valid. With the input stage
+  // empty and the core ready, a block's last beat accepted at edge A is taken at A + 1 and written at A + 2,
+  // so the first read of the bank is at A + 3 at the earliest and read n at A + 3 + n. Counted from there,
+  // each figure is an upper bound.
+  localparam int LATENCY_LIMIT = 20;
+
+  bit latency_armed = 1'b0;
+  int latency_block_end = -1;
+  int latency_beats = 0;
+  int latency_max = -1;
+  int latency_min = NEVER;
+  int latency_stalls = 0;
+  int out_first_seen = -1;
+
   // Beats are numbered in the order the port accepts them. The core has taken every beat below
   // taken_floor, as the bench can tell from in_ready and from the results.
   int taken_floor = 0;
@@ -266,6 +280,17 @@ module bcu_top_tb;
       if (expected[32*i +: 32] !== seen[32*i +: 32])
         tiles = {tiles, $sformatf(" tile %0d expected %08h seen %08h;", i, expected[32*i +: 32], seen[32*i +: 32])};
     fail($sformatf("%s:%s", label, tiles));
+  endtask
+
+  // The head register loaded at the edge before out_valid was first seen
+  task automatic measure_latency();
+    int read_edge = latency_block_end + 3 + (latency_beats + 1) * case_limbs - 1;
+    int latency = out_first_seen - 1 - read_edge;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency < latency_min)
+      latency_min = latency;
+    latency_beats++;
   endtask
 
   always @(posedge clk) begin : core_process
@@ -332,6 +357,8 @@ module bcu_top_tb;
             in_block_beats = 0;
             blocks_completed++;
             block_last_beat[fill_block] = accepted_beats;
+            if (latency_armed && latency_block_end < 0)
+              latency_block_end = cycle;
           end
         end
         accepted_beats++;
@@ -339,6 +366,10 @@ module bcu_top_tb;
     end
 
     // Output handshake and comparison
+    if (out_valid && !hold_pending)
+      out_first_seen = cycle;
+    if (latency_armed && out_valid && !out_ready)
+      latency_stalls++;
     taken = out_valid && out_ready;
     if (taken) begin
       if (expect_queue.size() == 0) begin
@@ -359,6 +390,8 @@ module bcu_top_tb;
         else if (taken_floor < block_last_beat[block] + 1)
           taken_floor = block_last_beat[block] + 1;
       end
+      if (latency_armed && latency_block_end >= 0)
+        measure_latency();
       out_beats++;
       if (first_out_cycle < 0)
         first_out_cycle = cycle;
@@ -1079,17 +1112,6 @@ module bcu_top_tb;
     wait_ack(value, 200);
   endtask
 
-  // After a ring reset: run reads 0 and the acknowledge falls
-  task automatic wait_stopped(input string what);
-    bit run;
-    bit ack = 1'b1;
-    for (int n = 0; n < 40 && ack; n++) begin
-      read_ctrl(run, ack);
-      check(!run, $sformatf("%s: run not cleared by the ring reset", what));
-    end
-    check(!ack, $sformatf("%s: the acknowledge did not fall", what));
-  endtask
-
   task automatic expect_const_error(input bit value, input string what);
     bit ack;
     bit const_error;
@@ -1147,9 +1169,9 @@ module bcu_top_tb;
     ring_release_cycle = ring_cycle;
   endtask
 
-  // Asserted at a falling edge it lasts exactly the minimum, else up to one cycle more
-  task automatic ring_reset(input bit aligned = 1'b1);
-    ring_reset_assert(aligned);
+  // Asserted at a falling edge for exactly the minimum length
+  task automatic ring_reset();
+    ring_reset_assert(1'b1);
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     ring_reset_release();
   endtask
@@ -1157,6 +1179,29 @@ module bcu_top_tb;
   task automatic wait_ring_wait();
     while (ring_cycle < ring_release_cycle + RING_WAIT_CYCLES)
       @(posedge ring_clk);
+  endtask
+
+  // Resets of exactly the minimum length from any phase. clk rises at (n + 0.5) periods, so a reset that
+  // starts at a fraction of the period other than 0.5 after a falling edge never meets a rising one.
+  function automatic real off_edge_fraction();
+    return 0.1 * real'(1 + random_below(4)) + (random_below(2) == 1 ? 0.5 : 0.0);
+  endfunction
+
+  task automatic core_reset_release_now();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic ring_reset_release_now();
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+  endtask
+
+  // Starts now, which must not be a rising edge of ring_clk
+  task automatic ring_reset_exact();
+    ring_reset_assert(1'b0);
+    #(RING_RESET_CYCLES * RING_PERIOD_NS);
+    ring_reset_release_now();
   endtask
 
   // A beat presented so that the first edge after the core reset's wait samples it
@@ -1186,6 +1231,36 @@ module bcu_top_tb;
                     shadow[register_key(hop, address)]));
   endtask
 
+  function automatic string outcome_name(input bit refused);
+    string name = "performed";
+    if (refused)
+      name = "refused";
+    return name;
+  endfunction
+
+  // A write that enters at the first ring edge after the ring reset's wait, and a read of the same register
+  // right behind it
+  task automatic write_after_ring_wait(input int hop, input int address, input logic [31:0] data, input bit refusal,
+                                       input string what);
+    int          write_id;
+    int          read_id;
+    logic [47:0] response;
+    while (ring_cycle < ring_release_cycle + RING_WAIT_CYCLES - 1)
+      @(negedge ring_clk);
+    check(ring_tx_queue.size() == 0, "ring frames still queued at the end of the ring reset");
+    ring_issue(1'b1, hop, address, data, write_id);
+    ring_issue(1'b0, hop, address, 32'(next_random()), read_id);
+    ring_result(write_id, response);
+    if (response[45] != refusal)
+      fail($sformatf("%s: the first write after the ring reset was %s", what, outcome_name(response[45])));
+    if (!response[45])
+      shadow_store(hop, address, data);
+    ring_result(read_id, response);
+    check(!response[45] && response[31:0] === shadow[register_key(hop, address)],
+          $sformatf("%s: read behind the first write after the ring reset gave %012h, expected %08h", what, response,
+                    shadow[register_key(hop, address)]));
+  endtask
+
   // Reads sent during a ring reset and its wait, one each ring cycle; only those of the wait may return
   task automatic reads_during_ring_reset();
     int id;
@@ -1208,6 +1283,32 @@ module bcu_top_tb;
     fork
       core_reset_release();
       ring_reset_release();
+    join
+    wait_core_wait();
+    wait_ring_wait();
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Both resets from time 0, each released after exactly its minimum number of edges. The reset
+  // synchronizers hold the ports off from the first edge of their clocks.
+  task automatic power_up_minimum();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        @(posedge clk);
+        @(negedge clk);
+        port_checks = 1'b1;
+        repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+        core_reset_release();
+      end
+      begin
+        @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_port_checks = 1'b1;
+        repeat (RING_RESET_CYCLES - 1) @(posedge ring_clk);
+        ring_reset_release();
+      end
     join
     wait_core_wait();
     wait_ring_wait();
@@ -1244,13 +1345,24 @@ module bcu_top_tb;
     source_gap_percent = 0;
     out_beats = 0;
     first_out_cycle = -1;
+    latency_armed = 1'b1;
     push_segment(1);
     wait_outputs(20000);
+    latency_armed = 1'b0;
     span = last_out_cycle - first_out_cycle + case_limbs;
     figure = real'(out_beats * case_limbs) / real'(span);
     $display("FIGURE residues_per_cycle %0.4f", figure);
     check(out_beats * case_limbs == span,
           $sformatf("%0d beats at L = %0d took %0d cycles, short of one residue per cycle", out_beats, case_limbs, span));
+
+    // Latency without backpressure
+    check(latency_beats == out_beats && latency_beats > 0, $sformatf("latency measured on %0d of %0d beats",
+                                                                    latency_beats, out_beats));
+    check(latency_stalls == 0, $sformatf("out_ready was low in %0d cycles of the latency measurement", latency_stalls));
+    $display("LATENCY cycles %0d", latency_max);
+    note($sformatf("latency %0d to %0d cycles over %0d beats at L = %0d, from the limb buffer read of the last residue to out_valid",
+                   latency_min, latency_max, latency_beats, case_limbs));
+    check(latency_max <= LATENCY_LIMIT, $sformatf("latency of %0d cycles, over the %0d allowed", latency_max, LATENCY_LIMIT));
     set_run(1'b0);
   endtask
 
@@ -1778,27 +1890,85 @@ module bcu_top_tb;
     sink_mode = READY_HIGH;
   endtask
 
+  // Frames sent as a core reset falls, while run is 1. The ring serves them, the configuration and run are
+  // kept, and one of the STATUS reads at consecutive ring edges sees the acknowledge at 0, since the core
+  // reset's minimum length keeps it low for more than a ring cycle.
+  task automatic ring_during_core_reset(input string what);
+    int          hops [$] = '{0, 0, 1, 8, NUM_TILES};
+    int          addresses [$] = '{0, ADDRESS_JOB, ADDRESS_MODULUS, ADDRESS_MU_LO, ADDRESS_CORR + 1};
+    int          status_ids [$];
+    int          ids [$];
+    int          ctrl_id;
+    int          id;
+    bit          seen_low = 1'b0;
+    logic [47:0] response;
+    for (int n = 0; n < 6; n++) begin
+      ring_issue(1'b0, 0, ADDRESS_STATUS, 32'(next_random()), id);
+      status_ids.push_back(id);
+    end
+    foreach (hops[n]) begin
+      ring_issue(1'b0, hops[n], addresses[n], 32'(next_random()), id);
+      ids.push_back(id);
+    end
+    ring_issue(1'b0, RETURN_HOP, ADDRESS_CTRL, 32'(next_random()), ctrl_id);
+    foreach (status_ids[n]) begin
+      ring_result(status_ids[n], response);
+      check(!response[45], $sformatf("%s: STATUS read during the core reset returned an error", what));
+      if (response[0] == 1'b0)
+        seen_low = 1'b1;
+    end
+    check(seen_low, $sformatf("%s: no STATUS read in the ring cycles after the core reset saw the acknowledge at 0", what));
+    foreach (ids[n]) begin
+      ring_result(ids[n], response);
+      check(!response[45] && response[31:0] === shadow[register_key(hops[n], addresses[n])],
+            $sformatf("%s: hop %0d address %02h read during the core reset gave %012h, expected %08h", what, hops[n],
+                      addresses[n], response, shadow[register_key(hops[n], addresses[n])]));
+    end
+    ring_result(ctrl_id, response);
+    check(!response[45] && response[0] == 1'b1, $sformatf("%s: CTRL read during the core reset gave %012h, not run 1",
+                                                          what, response));
+  endtask
+
   // A core reset in mid-traffic, with the first beat of a new block offered from the reset on. The port
   // takes it at the plan's first edge after the release, and the core takes it only once it has seen run
-  // at 0 and then at 1.
-  task automatic core_reset_restart(input int block, input string what);
-    int previous;
-    int outputs;
-    core_reset_assert();
+  // at 0 and then at 1. An exact reset starts at any phase of clk and lasts exactly the minimum length.
+  task automatic core_reset_restart(input int block, input string what, input bit exact = 1'b0);
+    int      previous;
+    int      outputs;
+    realtime start;
+    if (exact) begin
+      @(negedge clk);
+      #(off_edge_fraction() * clk_period_ns);
+    end
+    core_reset_assert(!exact);
+    start = $realtime;
     outputs = out_beats;
-    sink_mode = READY_HIGH;
-    source_gap_percent = 0;
-    flush_source();
-    push_block(block);
-    previous = accepted_beats;
-    repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
-    core_reset_release();
-    while (accepted_beats == previous && cycle < core_release_cycle + 2 * CORE_LATE_EDGE)
-      @(posedge clk);
-    check(last_accept_cycle - core_release_cycle == CORE_FIRST_EDGE ||
-          last_accept_cycle - core_release_cycle == CORE_LATE_EDGE,
-          $sformatf("%s: the beat offered through the core reset was accepted at edge %0d after the release, not %0d",
-                    what, last_accept_cycle - core_release_cycle, CORE_FIRST_EDGE));
+    fork
+      begin
+        if (exact)
+          ring_during_core_reset(what);
+      end
+      begin
+        sink_mode = READY_HIGH;
+        source_gap_percent = 0;
+        flush_source();
+        push_block(block);
+        previous = accepted_beats;
+        if (exact) begin
+          #(start + CORE_RESET_CYCLES * clk_period_ns - $realtime);
+          core_reset_release_now();
+        end else begin
+          repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+          core_reset_release();
+        end
+        while (accepted_beats == previous && cycle < core_release_cycle + 2 * CORE_LATE_EDGE)
+          @(posedge clk);
+        check(last_accept_cycle - core_release_cycle == CORE_FIRST_EDGE ||
+              last_accept_cycle - core_release_cycle == CORE_LATE_EDGE,
+              $sformatf("%s: the beat offered through the core reset was accepted at edge %0d after the release, not %0d",
+                        what, last_accept_cycle - core_release_cycle, CORE_FIRST_EDGE));
+      end
+    join
     expect_block_waiting(100, $sformatf("%s: beat after the core reset with run still 1", what));
     previous = accepted_beats;
     wait_ack(1'b1, 40);
@@ -1822,7 +1992,7 @@ module bcu_top_tb;
     repeat (6) push_segment(1);
     wait_cycles(50 + random_below(200));
     wait_mid_block(1, 2000);
-    core_reset_restart(0, "in the middle of a block");
+    core_reset_restart(0, "in the middle of a block", 1'b1);
     push_segment(1);
     wait_outputs(4000);
     note("core reset in the middle of a block checked");
@@ -1835,18 +2005,17 @@ module bcu_top_tb;
     core_reset_restart(1, "held output");
     note("core reset with a held output checked");
 
-    // Beats waiting in the input stage are dropped
+    // Beats waiting in the input stage are dropped. The first beat of another block comes in the first cycle
+    // after the wait, and that block is the one that begins once run is 1.
     set_run(1'b0);
     push_block(0);
     expect_block_waiting(20, "first beat of a block while stopped");
     core_reset();
     flush_source();
-    wait_core_wait();
+    beat_after_core_wait(case_block_start[1]);
+    push_items(case_block_start[1] + 1, case_block_end[1]);
+    expect_block_waiting(50, "data beat in the first cycle after the core reset's wait");
     set_run(1'b1);
-    previous = out_beats;
-    wait_cycles(300);
-    check(out_beats == previous, "a block waiting in the input stage began after the core reset");
-    push_block(1);
     wait_outputs(2000);
     note("core reset with beats waiting in the input stage checked");
 
@@ -1884,15 +2053,18 @@ module bcu_top_tb;
     wait_cycles(random_below(200));
     wait_mid_block(2, 2000);
 
-    // Source and output held, so the core is still busy when the reset ends
+    // Source and output held, so the core is still busy when the reset ends. The reset lasts exactly its
+    // minimum from any phase of ring_clk, and the table write in the first ring cycle after the wait is
+    // refused while the core drains.
     source_stop_at = accepted_beats;
     sink_mode = READY_LOW;
+    @(negedge ring_clk);
+    #(off_edge_fraction() * RING_PERIOD_NS);
     fork
-      ring_reset();
+      ring_reset_exact();
       reads_during_ring_reset();
     join
-    read_after_ring_wait(NUM_TILES, ADDRESS_CORR + 1, "in the middle of a block");
-    expect_write(NUM_TILES, ADDRESS_CORR + 1, 32'h0000_0003, 1'b1, "table write while the core drains");
+    write_after_ring_wait(NUM_TILES, ADDRESS_CORR + 1, 32'h0000_0003, 1'b1, "in the middle of a block");
     read_ctrl(run, ack);
     check(!run, "run not cleared by the ring reset");
     source_stop_at = NEVER;
@@ -1906,23 +2078,26 @@ module bcu_top_tb;
     wait_outputs(4000);
     note("ring reset in the middle of a block checked");
 
-    // Frames on the ring are lost
+    // Frames on the ring are lost, and with the core stopped a table write in the first ring cycle after the
+    // wait is performed
     for (int n = 0; n < 10; n++)
       ring_issue(1'b0, 1 + n, ADDRESS_MODULUS, 32'd0, id);
     repeat (8) @(posedge ring_clk);
-    ring_reset();
-    wait_ring_wait();
-    repeat (2 * RING_LATENCY) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(off_edge_fraction() * RING_PERIOD_NS);
+    ring_reset_exact();
+    write_after_ring_wait(NUM_TILES, ADDRESS_CORR + 31, next_random(), 1'b0, "core stopped by the ring reset");
     wait_ack(1'b0, 40);
     note("frames lost in a ring reset checked");
 
-    // CTRL.run in flight is lost
+    // CTRL.run in flight is lost, and so is the count of CTRL writes on the ring, so a table write in the
+    // first ring cycle after the wait is performed
     sink_mode = READY_HIGH;
     push_block(0);
     ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
     repeat (6 + random_below(8)) @(posedge ring_clk);
     ring_reset();
-    read_after_ring_wait(0, ADDRESS_JOB, "after a lost CTRL frame");
+    write_after_ring_wait(NUM_TILES, ADDRESS_CORR + 31, next_random(), 1'b0, "after a lost CTRL frame");
     read_ctrl(run, ack);
     check(!run, "CTRL.run took effect although its frame was lost");
     expect_block_waiting(100, "data beats with run lost");
@@ -1932,12 +2107,16 @@ module bcu_top_tb;
     note("CTRL frame lost in a ring reset checked");
   endtask
 
+  // From the start state that the run's plusargs give, random where they ask for it
   task automatic test_both_resets();
     bit run;
     bit ack;
     int previous;
 
-    power_up();
+    power_up_minimum();
+    read_ctrl(run, ack);
+    check(!run && !ack, "CTRL does not read run and the acknowledge at 0 after power-up");
+    expect_const_error(1'b0, "after power-up");
     start_case("l3", "stop", 0);
     for (int round = 0; round < 3; round++) begin
       sink_mode = ready_mode_t'(random_below(4));
@@ -1946,20 +2125,39 @@ module bcu_top_tb;
       push_segment(1);
       wait_cycles(random_below(500));
 
-      // Asserted together, or the core's within 30 ns of the ring's
+      // Asserted together at a falling edge of clk, the core's within 30 ns of the ring's, or together at any
+      // phase of both clocks for exactly their minimum lengths
       previous = constants_accepted;
+      if (round == 2) begin
+        @(negedge ring_clk);
+        #(off_edge_fraction() * RING_PERIOD_NS);
+        if ($realtime / clk_period_ns - $floor($realtime / clk_period_ns) > 0.4 &&
+            $realtime / clk_period_ns - $floor($realtime / clk_period_ns) < 0.6)
+          #(0.2 * clk_period_ns);
+      end
       fork
         begin
-          if (round % 2 == 1)
-            #(random_below(30) * 1.0);
-          core_reset();
+          if (round == 2) begin
+            core_reset_assert(1'b0);
+            #(CORE_RESET_CYCLES * clk_period_ns);
+            core_reset_release_now();
+          end else begin
+            if (round == 1)
+              #(random_below(30) * 1.0);
+            core_reset();
+          end
           sink_mode = READY_HIGH;
           flush_source();
           beat_after_core_wait(case_segment_start[0]);
         end
         begin
-          ring_reset();
-          read_after_ring_wait(NUM_TILES, ADDRESS_MODULUS, "after both resets");
+          if (round == 2) begin
+            ring_reset_exact();
+            write_after_ring_wait(NUM_TILES, ADDRESS_CORR + 31, next_random(), 1'b0, "after both resets");
+          end else begin
+            ring_reset();
+            read_after_ring_wait(NUM_TILES, ADDRESS_MODULUS, "after both resets");
+          end
         end
       join
       check(constants_accepted == previous + 1, "constant beat after both resets not accepted");
@@ -1976,77 +2174,209 @@ module bcu_top_tb;
     set_run(1'b0);
   endtask
 
-  // One reset at an offset from the landing of a CTRL.run write at the return node
-  task automatic handshake_trial(input bit rising, input bit core_side, input real offset_ns);
-    int      id;
-    realtime landing;
-    int      outputs;
-    string   what = $sformatf("%s reset %0.1f ns after run %s", core_side ? "core" : "ring", offset_ns,
-                              rising ? "rose" : "fell");
+  // Resets across the run handshake. A CTRL.run write lands at the return node at ring edge L. The core's
+  // synchronizer takes run at the next two edges of clk, the acknowledge follows at the third, and the
+  // ring's synchronizer takes the acknowledge at ring edges L + 1 and L + 2, about 20 clk cycles after L.
+  // The sweeps let one reset fall in each clk cycle of that span, and one in each ring cycle in which a ring
+  // reset reaches the return node before, during or after it.
 
-    if (rising)
-      push_block(0);
-    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'(rising), id);
+  localparam int SWEEP_FIRST_CYCLE = -1;
+  localparam int SWEEP_LAST_CYCLE = 21;
+  localparam int SWEEP_MIDDLE_CYCLE = 10;
+  localparam int SWEEP_FIRST_RING_CYCLE = -4;
+  localparam int SWEEP_LAST_RING_CYCLE = 2;
+
+  // CTRL writes of the core sweep enter this many ring cycles apart, which leaves each trial's reset, wait
+  // and acknowledge time to settle before the next write lands
+  localparam int SWEEP_SPACING = 8;
+
+  int sweep_outputs = 0;
+  int sweep_begun = 0;
+
+  task automatic run_write_landing(input int id, output realtime landing);
     while (!ring_entry_time.exists(id))
       @(posedge ring_clk);
     landing = ring_entry_time[id] + (RING_LATENCY - 1) * RING_PERIOD_NS;
     ring_entry_time.delete(id);
-    if (landing + offset_ns > $realtime)
-      #(landing + offset_ns - $realtime);
+  endtask
 
-    // A core reset drops the waiting block, and a new one offered from the reset on waits until the core has
-    // seen run at 0 and then at 1
-    if (core_side) begin
-      core_reset_assert();
-      outputs = out_beats;
-      flush_source();
-      push_block(1);
-      repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
-      core_reset_release();
-      wait_core_wait();
-      request_run(1'b0);
-      check(out_beats == outputs, $sformatf("%s: a block began before run was cleared", what));
-    end else begin
-      ring_reset(offset_ns < 0.0);
-      wait_ring_wait();
-      wait_begun_results(4000);
-      wait_stopped(what);
-      push_block(1);
+  // A core reset of exactly the minimum length that falls in clk cycle k after the landing, counted from the
+  // last rising edge of clk at or before it. Before a rising trial, run and both acknowledges are 0 and the
+  // core is armed, with the first two beats of a block waiting in the input stage. The reset drops that
+  // block, begun or not, and the port takes the first two beats of a new one at the plan's first edge.
+  // That block must not begin before the core has seen run at 0 and then at 1, so nothing leaves the unit
+  // from a rising trial's reset until the next rising trial's landing. Every write must be performed, as the
+  // acknowledge has followed run by the time the next one lands.
+  task automatic core_sweep_trial(input int id, input bit rising, input int k);
+    realtime     landing;
+    realtime     start;
+    int          previous;
+    logic [47:0] response;
+    string       what = $sformatf("core reset in clk cycle %0d after run %s", k, rising ? "rose" : "fell");
+
+    run_write_landing(id, landing);
+    start = ($floor(landing / clk_period_ns - 0.5) + 1.0 + real'(k)) * clk_period_ns;
+    check(start > $realtime, $sformatf("%s: trial reached too late", what));
+    if (rising) begin
+      if (landing < start)
+        #(landing - $realtime);
+      else
+        #(start - $realtime);
+      check(out_beats == sweep_outputs, $sformatf("%s: a block began before run was seen at 0 and then at 1", what));
     end
+    if (start > $realtime)
+      #(start - $realtime);
 
-    // The unit works again; CTRL.run = 1 is retried until the acknowledge has fallen
+    // The waiting block filled the stage, so in_ready at 1 shows that the core has begun it
+    if (rising && in_ready)
+      sweep_begun++;
+    core_reset_assert(1'b0);
+    flush_source();
+    push_block(0);
+    previous = accepted_beats;
+    #(start + CORE_RESET_CYCLES * clk_period_ns - $realtime);
+    core_reset_release_now();
+    if (rising)
+      sweep_outputs = out_beats;
+    while (accepted_beats == previous && cycle < core_release_cycle + 2 * CORE_LATE_EDGE)
+      @(posedge clk);
+    check(accepted_beats > previous && (last_accept_cycle - core_release_cycle == CORE_FIRST_EDGE ||
+                                        last_accept_cycle - core_release_cycle == CORE_LATE_EDGE),
+          $sformatf("%s: the first beat after the reset was accepted at edge %0d after the release, not %0d", what,
+                    last_accept_cycle - core_release_cycle, CORE_FIRST_EDGE));
+    wait_core_wait();
+    ring_result(id, response);
+    check(!response[45], $sformatf("%s: the CTRL write was refused", what));
+    check(out_beats == sweep_outputs, $sformatf("%s: a block began before run was seen at 0 and then at 1", what));
+  endtask
+
+  // CTRL writes for the trials from first to last, each rising one followed by a falling one
+  task automatic core_sweep(input int first, input int last);
+    int ids [$];
+    int id;
+    for (int k = first; k <= last; k++) begin
+      for (int rising = 1; rising >= 0; rising--) begin
+        ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'(rising), id);
+        ids.push_back(id);
+        ring_idle(SWEEP_SPACING - 1);
+      end
+    end
+    sweep_outputs = out_beats;
+    sweep_begun = 0;
+    for (int k = first; k <= last; k++) begin
+      core_sweep_trial(ids.pop_front(), 1'b1, k);
+      core_sweep_trial(ids.pop_front(), 1'b0, k);
+    end
+    note($sformatf("core resets in clk cycles %0d to %0d: the core had begun the waiting block in %0d of %0d rising trials",
+                   first, last, sweep_begun, last - first + 1));
+  endtask
+
+  // After a sweep the core is armed with a block waiting, which begins once run is 1 and must give the
+  // model's results. The next sweep starts stopped with a block waiting.
+  task automatic sweep_recovery();
     request_run(1'b1);
     wait_outputs(2000);
-    if (rising)
-      request_run(1'b0);
+    request_run(1'b0);
+    push_block(0);
+    expect_block_waiting(20, "block offered after the sweep's recovery");
+    wait_ack(1'b0, 20);
+  endtask
+
+  // A ring reset of exactly the minimum length that falls in ring cycle m after the landing. Whether or not
+  // the write took effect before the reset reached the return node, run reads 0 after it, a block that the
+  // core began is finished with the model's results, and no other block begins. A CTRL read enters in the
+  // first ring cycle after the wait.
+  task automatic ring_sweep_trial(input int id, input bit rising, input int m, output int read_id);
+    realtime landing;
+    realtime start;
+
+    run_write_landing(id, landing);
+    start = landing + (real'(m) + 0.5) * RING_PERIOD_NS;
+    check(start > $realtime, $sformatf("ring reset in ring cycle %0d after run %s: trial reached too late", m,
+                                       rising ? "rose" : "fell"));
+    if (start > $realtime)
+      #(start - $realtime);
+    ring_reset_exact();
+    if (ring_response.exists(id)) begin
+      check(!ring_response[id][45], $sformatf("ring reset in ring cycle %0d after run %s: the CTRL write was refused",
+                                              m, rising ? "rose" : "fell"));
+      ring_response.delete(id);
+      note($sformatf("ring reset in ring cycle %0d after run %s: the write returned", m, rising ? "rose" : "fell"));
+    end else begin
+      note($sformatf("ring reset in ring cycle %0d after run %s: the write was lost", m, rising ? "rose" : "fell"));
+    end
+    while (ring_cycle < ring_release_cycle + RING_WAIT_CYCLES - 1)
+      @(negedge ring_clk);
+    ring_issue(1'b0, RETURN_HOP, ADDRESS_CTRL, 32'(next_random()), read_id);
+  endtask
+
+  task automatic check_run_cleared(input int read_id, input bit rising, input int m);
+    logic [47:0] response;
+    ring_result(read_id, response);
+    check(!response[45] && response[0] == 1'b0,
+          $sformatf("ring reset in ring cycle %0d after run %s: CTRL reads %012h, not run 0", m, rising ? "rose" : "fell",
+                    response));
+  endtask
+
+  // A block that began is finished, and one waits in the input stage for the next trial
+  task automatic settle_after_ring_trial();
+    wait_begun_results(4000);
+    if (expect_queue.size() == 0 && block_expect_queue.size() == 0)
+      push_block(0);
+  endtask
+
+  // Pairs of trials. Run rises and a ring reset meets it. Then run is set again, which begins the waiting
+  // block, falls SWEEP_SPACING ring cycles later, and a ring reset meets the fall. Each write enters behind
+  // the CTRL read of the trial before it, far enough that the read has returned before the next reset.
+  task automatic ring_sweep();
+    int          id;
+    int          rise_id;
+    int          read_id;
+    int          outputs;
+    logic [47:0] response;
+    ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
+    for (int m = SWEEP_FIRST_RING_CYCLE; m <= SWEEP_LAST_RING_CYCLE; m++) begin
+      outputs = out_beats;
+      ring_sweep_trial(id, 1'b1, m, read_id);
+      settle_after_ring_trial();
+      note($sformatf("ring reset in ring cycle %0d after run rose: %0d result beats", m, out_beats - outputs));
+      ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, rise_id);
+      ring_idle(SWEEP_SPACING - 1);
+      ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd0, id);
+      check_run_cleared(read_id, 1'b1, m);
+      ring_result(rise_id, response);
+      check(!response[45], $sformatf("ring reset in ring cycle %0d after run rose: run = 1 after it was refused", m));
+      ring_sweep_trial(id, 1'b0, m, read_id);
+      settle_after_ring_trial();
+      if (m < SWEEP_LAST_RING_CYCLE) begin
+        ring_idle(SWEEP_SPACING - 1);
+        ring_issue(1'b1, RETURN_HOP, ADDRESS_CTRL, 32'd1, id);
+      end
+      check_run_cleared(read_id, 1'b0, m);
+    end
   endtask
 
   task automatic test_handshake();
-    real core_offsets [$];
-    real ring_offsets [$];
-
-    // Each core cycle of run reaching the core, then each ring cycle of the acknowledge coming back
-    for (int k = -1; k <= 2; k++)
-      core_offsets.push_back((k + 0.5) * clk_period_ns);
-    for (int k = 0; k <= 1; k++)
-      core_offsets.push_back((k + 0.5 + 0.1 * random_below(5)) * RING_PERIOD_NS);
-    ring_offsets = '{-0.5 * RING_PERIOD_NS, 3.2 * clk_period_ns, 0.5 * RING_PERIOD_NS, 1.5 * RING_PERIOD_NS};
-
     power_up();
     start_case("l1", "single", 0);
     set_run(1'b0);
-    foreach (core_offsets[n])
-      handshake_trial(1'b1, 1'b1, core_offsets[n]);
-    foreach (ring_offsets[n])
-      handshake_trial(1'b1, 1'b0, ring_offsets[n]);
-    note("resets around run rising checked");
-    set_run(1'b1);
-    foreach (core_offsets[n])
-      handshake_trial(1'b0, 1'b1, core_offsets[n]);
-    foreach (ring_offsets[n])
-      handshake_trial(1'b0, 1'b0, ring_offsets[n]);
-    note("resets around run falling checked");
-    set_run(1'b0);
+    push_block(0);
+    expect_block_waiting(20, "block offered before the sweep");
+
+    core_sweep(SWEEP_FIRST_CYCLE, SWEEP_MIDDLE_CYCLE);
+    sweep_recovery();
+    core_sweep(SWEEP_MIDDLE_CYCLE + 1, SWEEP_LAST_CYCLE);
+    sweep_recovery();
+    note($sformatf("core resets in clk cycles %0d to %0d of run rising and falling checked", SWEEP_FIRST_CYCLE,
+                   SWEEP_LAST_CYCLE));
+
+    ring_sweep();
+    read_back_config("l1", 3);
+    request_run(1'b1);
+    wait_outputs(2000);
+    request_run(1'b0);
+    note($sformatf("ring resets in ring cycles %0d to %0d of run rising and falling checked", SWEEP_FIRST_RING_CYCLE,
+                   SWEEP_LAST_RING_CYCLE));
   endtask
 
   // Constant beats met by a core reset. Each trial offers its own half words of the ModDown set with new
