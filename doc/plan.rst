@@ -363,6 +363,20 @@ aspect ratio, about 4.3:1               the nearest to 5:1 that the SRAMs and th
 
 The aspect ratio of 4.3:1 falls short of the requirements' 5:1, since 5:1 at 750 um would need a 35 um spine. The SRAMs are 33.25 by 46.8 um with their pins on one 46.8 um edge on M4. They stay in R0 or MY, since in R90 their M4 pins would lie on an edge that runs along M4, so their pin edge faces east or west and their 46.8 um height sets the spine. Over an SRAM only M6 runs along the spine, and in the first global routing of the top, with a 52 um spine and 2.6 um beside the SRAMs, the router overflowed over both SRAM pairs and the centre tiles, where every bus that crosses the centre (about 1,100 nets at the limb buffer) must pass (runs/bcu_top-route-1.rst). The spine is therefore 60 um, which gives M2 and M4 about 6.6 um on each side of the SRAMs.
 
+The routed top of the second pass gives the demand across the spine (``scripts/spine_demand.py`` on its final DEF, bcu_top final 3). At a cut through an SRAM, the horizontal wires inside the spine and the free tracks (supply straps taken out) were:
+
+=====================  ============  ============  ============  ==============
+Cut                    M2 used/free  M4 used/free  M6 used/free  nets crossing
+=====================  ============  ============  ============  ==============
+limb buffer, bank 0    201/324       189/275       478/816       868
+limb buffer, bank 1    220/324       174/275       482/816       876
+constant store, half 0 210/324       186/275       496/816       892
+constant store, half 1 171/324       147/275       347/816       665
+between the pairs      336/1334      273/1250      306/816       898
+=====================  ============  ============  ============  ==============
+
+Over an SRAM only M6 runs along the spine, 13.6 free tracks per um of spine, and M2 and M4 give 45.4 free tracks per um in the strips beside the macro. A spine of height h therefore offers about 13.6 h + 45.4 (h - 46.8) tracks at an SRAM, 1,415 at 60 um. The busiest cut needs 892, which is 63% of that. A spine of 55 um would be 80% full there, and global routing of the second pass already overflowed by 587 tracks on M5 and M6 around the spine's centre at 60 um (runs/bcu_top-route-4.rst), so the spine stays at 60 um. The top is then 807 by 187 um, 4.3:1.
+
 Spine
 ~~~~~
 

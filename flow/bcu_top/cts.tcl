@@ -18,6 +18,58 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates taken to ICGx4: $resized"
 
+# Leaf buffers far from their registers. The builder clusters only nets of 200 sinks or more, and its
+# legalization left some leaf buffers 50 to 96 um from a compact group of registers, in the gaps between the
+# SRAMs or beyond tile 7, with up to 141 ps of clock slew at TT once routed (second pass). Such a buffer moves
+# to its registers' centre, and the legalization below finds it a site there.
+set leaf_reach [expr {40 * $dbu}]
+set moved 0
+set moved_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0 || [llength [clock_sinks $net]] != [llength $loads]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $loads])}]
+  set centre_y [expr {round($sum_y / [llength $loads])}]
+  lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+  set far 0
+  set spread 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if {$far > $leaf_reach && $spread < $far} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {$centre_x - [$box dx] / 2}] [expr {$centre_y - [$box dy] / 2}]
+    lappend moved_leaves $inst
+    incr moved
+    puts [format "Leaf %s moved to its %d registers: farthest %.1f um, then %.1f um from their centre" \
+      [$inst getName] [llength $loads] [expr {double($far) / $dbu}] [expr {double($spread) / $dbu}]]
+  }
+}
+puts "Leaf buffers moved: $moved"
+
 # Each SRAM gets a clock branch of its own from the tap of the nearest column: a head buffer beside its
 # clock pin, outside the macro, which the balancing below delays to TOP_SRAM_CLOCK_LEAD ps ahead of the
 # registers. Hung on a register leaf net, the SRAMs were clocked up to 146 ps after their logic once routed,
@@ -53,11 +105,23 @@ foreach pin $::sram_clock_pins {
   puts "[$sram getName]/clk on ${name}_head, from [$best_net getName], [expr {$best_distance / double($dbu)}] um from its tap"
 }
 
+# The moved leaves and the SRAM heads get their sites before the balance measures them
+detailed_placement
+foreach inst $moved_leaves {
+  lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+  set far 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  puts [format "Leaf %s legalized %.1f um from its farthest register" [$inst getName] [expr {double($far) / $dbu}]]
+}
+
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Balancing groups of each clock: a column's two tiles (pin arrival plus the tile's insertion), its plain
+# Balancing groups of each clock: each tile (pin arrival plus the tile's insertion), each column's plain
 # registers, and each clock gate's registers. Each group's insertion point is the pin that a delay chain goes
 # in front of. The slow corner's mean arrival is used, since the fast corner scales with it.
 proc balance_groups {clock} {
@@ -73,7 +137,9 @@ proc balance_groups {clock} {
           lappend tiles $iterm
         }
       }
-      lappend groups [list "$clock tiles $column" $tiles $tiles $insertion]
+      foreach tile $tiles {
+        lappend groups [list "$clock tile [[$tile getInst] getName]" [list $tile] [list $tile] $insertion]
+      }
     } elseif {[regexp "^${clock}_registers_(\\d+)\$" $name -> column]} {
       set head [[$net getFirstOutput] getInst]
       lappend groups [list "$clock registers $column" [list [$head findITerm A]] [clock_sinks $net] 0]
@@ -96,8 +162,9 @@ proc balance_groups {clock} {
 }
 
 # Each group gets buffers in front of its insertion point until its mean arrival is within half a buffer of
-# the latest group's. A column's tiles first get a strong buffer between their pins, which takes their load
-# off the tap, so that the taps' delays are settled before the groups are measured. Each round aims a fifth
+# the latest group's. Each tile first gets a strong buffer at its clock pin, which takes its load off the
+# tap, so that the taps' delays are settled before the groups are measured. One buffer between a column's
+# two pins, 60 um apart, gave them 64 to 74 ps of slew once routed. Each round aims a fifth
 # short of the latest group and the next one measures again, since the buffers change the loads upstream.
 set balance_step 17.5
 proc insert_before {points master clock} {
@@ -122,7 +189,7 @@ foreach clock {clk ring_clk} {
   foreach group $groups {
     lassign $group label points sinks offset
     set added($label) 0
-    if {[string match "* tiles *" $label]} {
+    if {[string match "* tile *" $label]} {
       lset groups $index 1 [insert_before $points BUFx12f_ASAP7_75t_L $clock]
     }
     incr index
@@ -164,6 +231,11 @@ foreach clock {clk ring_clk} {
 }
 
 report_clock_skew
+
+# Scan chains along the tree, ahead of the hold repair. Stitched by location, neighbouring flops on
+# different branches took 3,426 of the 6,110 hold buffers of the second pass's tree step.
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+scan_reorder $::clock_tree_nets
 
 # The clock gates' copies lengthened their enable nets along the spine
 repair_design

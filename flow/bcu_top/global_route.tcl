@@ -16,9 +16,38 @@ source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Timing on the global routes, for the run record
+# Clock balance on the global routes. Routed, the second pass's clock groups spread from 612-631 ps at the
+# tree step to 585-757 ps, since about twenty clock nets detour up to eight times their estimated length
+# round the spine's centre. The global routes already show the detours (8 ps of mean arrival error against
+# the extracted wires, 33 ps on placement estimates), so the groups are lined up again here, before detailed
+# routing, with the same balance as the ECO's. Only the new buffers move in the legalization.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+global_route -start_incremental
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+source [file join [file dirname [info script]] clock_balance.tcl]
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+foreach clock {clk ring_clk} {
+    set means [lmap group [cb_groups $clock] {expr {[mean_arrival [lindex $group 2]] + [lindex $group 3]}}]
+    puts [format "Global route %s: %d groups from %.1f to %.1f ps at SS after the balance" $clock [llength $means] \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# Timing on the global routes, for the run record
 foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     puts [format "Global route %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

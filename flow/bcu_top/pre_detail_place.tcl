@@ -10,3 +10,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   puts "Fence $name removed after global placement"
 }
+
+# The static nets' buffer trees, after the flow's repair and before legalization
+source [file join [file dirname [info script]] static_trees.tcl]

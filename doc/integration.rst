@@ -1,0 +1,352 @@
+Lagan-BCU integration notes
+===========================
+
+Lagan-BCU is placed on the die as one hard macro, ``bcu_top``, once in each of the eight compute clusters.
+The macro contains the control top, four ``fakeram7_64x256`` SRAMs and 16 copies of the hardened tile
+``bcu_tile``. The chip sees its ports, its supply straps on M9 and its timing views, and nothing inside. What
+the unit does at its ports is specified in the Lagan-BCU interface, and how it is built in the Lagan-BCU
+specification.
+
+The unit is not signed off yet. The figures from the layout come from its second pass, unless a section
+names another run, and each names its run from the table in ``runs/index.rst``:
+
+* ``bcu_tile route 1``, the routed tile (runs/bcu_tile-route-1.rst, runs/bcu_tile-signoff-2.txt).
+* ``bcu_top final 2``, the routed top on that tile before its ECO, with a whole sign-off run
+  (runs/bcu_top-route-4.rst, runs/bcu_top-signoff-2.txt).
+* ``bcu_top final 3``, the same top after the first ECO round, with a partial sign-off run of timing,
+  clocks, electrical, LVS and routing (runs/bcu_top-route-4.rst, runs/bcu_top-signoff-3.txt).
+
+The current pass shrinks the tile to about 93.2 by 62.1 um and builds the top again on it. Figures marked
+"pass 2" depend on the tile and the top's clock tree, and are to be replaced by those of the new runs.
+
+Outline
+-------
+
+The macro is a rectangle with its origin at the south-west corner, and everything below is given for the
+orientation R0. The floorplan computes the outline from the tile, with 10 um at the west and east edges for
+the stream registers, 6 um channels between tiles, 1.5 um at the north and south edges and a 60 um spine::
+
+    width  = 2 * 10 + 8 * tile width  + 7 * 6      um
+    height = 2 * 1.5 + 2 * tile height + 60        um
+
+=======================================  ==========================================  ====================
+Quantity                                 Value                                       Source
+=======================================  ==========================================  ====================
+tile                                     95.094 by 63.450 um                         pass 2, tile route 1
+top (die)                                822.752 by 189.900 um, 156,240.6 um2        pass 2, top final 2
+top (core)                               1.08 um inside the die on every side        floorplan
+die area goal                            at most 154,100 um2                         top limits
+=======================================  ==========================================  ====================
+
+Pass 2 misses the area goal by 2,140.6 um2, since its tile is larger than planned. With the tile of the
+current pass (93.15 by 62.1 um as its configuration sizes it) the same formulas give about 807.2 by
+187.2 um (151,108 um2). That is an expectation, not a result.
+
+Inside, the south row holds tiles 0 to 7 from west to east in R0, and the north row tiles 8 to 15 from east
+to west in R180, on either side of the spine. The four SRAMs sit at the spine's centre as two pairs
+(in pass 2 from x = 310.9 to 391.4 um and from 431.4 to 511.9 um, at y = 71.6 to 118.4 um). The chip needs
+none of this for placement, but the centre of the spine is where the macro's current and wiring are
+densest.
+
+The LEF blocks M1 to M9 over the whole outline, because the macro routes signals on M2 to M7 and its supply
+mesh on M8 and M9. No chip wire may cross the macro below the kit's Pad layer.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The table gives each group's edge, layer and extent, as centres in um
+along the edge from the south-west corner. The positions are those of pass 2 (the DEF of ``bcu_top final
+3``; the LEF written from the first pass has the same pins, since both passes start from placement run 10).
+Pins are 24 nm wide and 84 nm deep, and the two clock pins 240 nm deep.
+
+=============================================  =====  =====  =====  ==========================================
+Pins                                           Count  Edge   Layer  Position (pass 2)
+=============================================  =====  =====  =====  ==========================================
+``in_data[255:0]``, ``in_addr[6:0]``           263    west   M4     y = 80.268 to 105.708
+``in_const``, ``in_ready``, ``in_valid``       3      west   M4     y = 94.860, 94.956, 95.052
+``out_data[511:0]``                            512    east   M4     y = 73.356 to 122.604
+``out_ready``, ``out_valid``                   2      east   M4     y = 94.860, 94.956
+``clk``                                        1      south  M5     x = 410.412
+``ring_clk``                                   1      south  M5     x = 412.332
+``ring_rst_n``, ``test_mode``, ``rst_n``       3      south  M5     x = 411.276, 411.372, 411.468
+``scan_en``                                    1      south  M5     x = 360.876
+``ring_in_*``, ``ring_out_*``                  98     south  M5     x = 94.572 to 105.036
+``scan_in[11:0]``, ``scan_out[11:0]``          24     south  M5     x = 0.780 to 95.724
+``scan_in``, ``scan_out`` of tile i            8      south  M5     under the tile's column, see below
+``VDD``, ``VSS``                               2x38   top    M9     straps, see Supply
+=============================================  =====  =====  =====  ==========================================
+
+The rules behind the positions hold for any tile size. The input stream lies within the spine's height on
+the west edge, and the output stream on the east edge, each with its handshake pins together. ``clk`` and
+``ring_clk`` sit 0.96 um either side of the centre of the channel between tiles 3 and 4. The resets,
+``test_mode`` and ``scan_en`` lie within half a tile pitch of that point. The ring and the top's own twelve
+scan chains lie under tile 0. Tile i's four chains lie under its column c (c = i for i < 8, and 15 - i
+otherwise), which in pass 2 puts them between x = 56.8 + 101.1 c and 58.3 + 101.1 c um.
+
+Supply and power grid
+---------------------
+
+``VDD`` and ``VSS`` are pins on M9 only. Each net has 38 vertical straps, 1.6 um wide, from y = 1.071 to
+188.739 um, repeating every 21.6 um. The first ``VSS`` strap starts at x = 4.28 um and the first ``VDD``
+strap at 6.28 um, and the last ones at 803.48 and 805.48 um (pass 2; the count and the last positions follow
+the width). The chip's supply has to come down onto these straps from above M9.
+
+Inside the macro the grid is:
+
+==========  ============================================================================
+Layer       Straps
+==========  ============================================================================
+M1, M2      rails on every row
+M5          0.12 um at 5.4 um in the spine. Each tile has its own 0.12 um straps in VDD
+            and VSS pairs at 2.7 um, which are its supply pins
+M6          0.288 um at 5.4 um over the whole outline, landing on the tiles' M5 straps
+M7          0.544 um at 10.8 um
+M8          1.6 um at 21.6 um, horizontal
+M9          1.6 um at 21.6 um, vertical, the macro's supply pins
+SRAMs       their M4 supply pins joined to the M5 straps above them
+==========  ============================================================================
+
+The static IR drop limit is 3% of each rail for the whole unit. The drops of the two levels add, so the
+limit is shared as 1% (7 mV at the typical corner's 0.7 V) inside the tile and 2% (14 mV) in the top, from
+the M9 pins down to the tiles' M5 pins and to the top's own cells. The two shares use the whole 3%, so any
+drop in the chip's grid above the M9 pins comes on top of it.
+
+======  =============================  =======================  ===========================
+Level   Drop (VDD, VSS)                Power                    Run
+======  =============================  =======================  ===========================
+tile    0.19% (1.36 mV)                4.90 mW                  pass 2, tile route 1
+top     0.88%, 0.88% (6.15, 6.14 mV)   131 mW, 110 mW of it in  pass 2, top final 2
+                                       the tiles and SRAMs
+======  =============================  =======================  ===========================
+
+Both are sign-off's figures at the typical corner with the activity of the testbench's workload, with each
+tile counted at its own run's power and 5 mW added for each SRAM. 131 mW is about 187 mA on each rail at
+0.7 V.
+
+Sign-off's power configuration names no feed points, so its drop analysis feeds each net over all 38 of its
+M9 straps along their whole length (its report reads "static, with ideal supplies: VDD over its 38 pin
+shapes on M9"). No bump pitch is assumed, and the top's 0.88% is a lower bound for a chip that feeds the
+straps only at its bumps. Once the bump positions over the macro are known, they go into the top's sign-off
+configuration as power sources and the drop is analysed again.
+
+Clocks
+------
+
+==========================================  ================================  ================================
+Quantity                                    ``clk``                           ``ring_clk``
+==========================================  ================================  ================================
+period, functional mode                     1.0 ns                            10 ns
+period, ``shift`` mode                      10 ns                             10 ns
+relation                                    asynchronous to ``ring_clk``      asynchronous to ``clk``
+setup uncertainty                           30 ps                             300 ps
+hold uncertainty                            8 ps                              8 ps
+driver at the pin in sign-off               ``BUFx4_ASAP7_75t_L``             ``BUFx4_ASAP7_75t_L``
+mean arrival at the registers, SS, TT, FF   767.6, 579.6, 471.3 ps            643.6, 481.0, 388.5 ps
+port registers from that mean, SS, TT, FF   35.8, 42.6, 46.8 ps (at most 50)  21.0, 17.3, 14.8 ps (at most 500)
+==========================================  ================================  ================================
+
+The arrivals and the port registers' spread are sign-off's, on ``bcu_top final 3`` (pass 2). They are
+latencies from the clock pin with the BUFx4 in front of it. The first ECO round's clock balance added
+156.9 ps to the mean arrival of ``clk`` and 91.7 ps to that of ``ring_clk`` at SS, which were 610.7 and
+551.9 ps before it (``bcu_top final 2``). The clock pin slew at TT is still 152.2 ps on 90 of the 7,832
+clock pins, against sign-off's 60 ps, which is open.
+
+Every port budget below counts from the mean arrival at the registers, not from the clock pin. The chip's
+tree should therefore treat each clock pin as a sink with that insertion delay, as the Liberty views give it
+in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For example, for the input stream to
+keep its 400 ps at SS, the chip registers that drive it must be clocked 767.6 ps after the edge reaches the
+macro's ``clk`` pin.
+
+The macro has no generated clock and drives no clock out. Its clock gates are inside, and every crossing
+between ``clk`` and ``ring_clk`` is inside and bounded by its own constraints. The chip's constraints treat
+the two clocks as asynchronous.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters a two-stage synchronizer in the top
+with asynchronous assertion and synchronous release, and ``test_mode`` bypasses the synchronizers. Past the
+synchronizers every reset is synchronous and travels through register trees to the tiles, so both clocks must
+run while a reset is low and during the wait after it. The interface's figures are:
+
+=========================  ============================  ===========================
+Quantity                   ``rst_n``                     ``ring_rst_n``
+=========================  ============================  ===========================
+minimum low time           16 ``clk`` cycles             4 ``ring_clk`` cycles
+wait after release         8 ``clk`` cycles              6 ``ring_clk`` cycles
+ports held off in reset    ``in_ready``, ``out_valid``   ``ring_out_valid``
+=========================  ============================  ===========================
+
+In the functional mode the constraints bound the wire from each reset pin to its synchronizers at 1 ns and
+take out its hold, so the chip may assert or release a reset at any time. In the ``shift`` mode, with
+``test_mode`` at 1, the resets reach the register trees directly. They are then synchronous inputs with 40%
+of the 10 ns period outside the macro, and their recovery and removal are checked. The removal check on
+``rst_n`` misses by 40.3 ps at SS (pass 2, ``bcu_top final 3``), which is open.
+
+The configuration registers have no reset. After power-up they hold unknown values until written, and no
+control output depends on them before run is first set.
+
+Control ring and start-up
+-------------------------
+
+The ring is a registered chain on ``ring_clk`` with 18 nodes: the top's entry node (hop 0), the tiles
+(hop 1 + i) and the top's return node (hop 17). A 48-bit frame returns on ``ring_out_*`` 18 ring cycles
+after it entered. The ring has no ready signal, so the host may send a frame in any ring cycle and must take
+every frame that comes back. The frame format and the registers are given in the interface's section on the
+control ring.
+
+We bring the unit up in this order:
+
+#. With both clocks running and ``scan_en`` and ``test_mode`` at 0, hold ``rst_n`` low for at least 16
+   ``clk`` cycles and ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles.
+#. Release both and wait 8 ``clk`` and 6 ``ring_clk`` cycles.
+#. Read STATUS (hop 0, address 0x41, frame ``0x0041_0000_0000``) until its bit 0, the synchronized
+   acknowledge, reads 0. After a ring reset the acknowledge's synchronizer starts at 1, and every
+   configuration write is refused until it has been seen at 0.
+#. Write each tile's MODULUS, MU_LO, MU_HI and CORR[0] to CORR[31], and the top's RECIP_LO, RECIP_HI and
+   JOB. Each write comes back with the response bit set, and its error bit must be 0.
+#. Send the constant store's words as constant beats on the input stream (``in_const`` = 1), 128 beats for
+   both sets.
+#. Write CTRL.run = 1 (hop 17, address 0x00, frame ``0x9100_0000_0001``) and read CTRL until its bit 1, the
+   acknowledge, reads 1. The unit then takes data blocks.
+
+A full configuration is 625 writes. Sent one a ring cycle, they take about 6.4 us at 100 MHz.
+
+To change the configuration the host writes CTRL.run = 0, waits until the acknowledge reads 0 (the unit
+first finishes every block it has begun), writes, and sets run again. After a core reset alone the unit
+takes no data beat until it has seen run at 0 and then at 1, so the host clears run, restarts its source at
+a block boundary and sets run again. After a ring reset alone run is 0, and the host waits for the
+acknowledge at 0 as in step 3.
+
+Port budgets
+------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF in sign-off. The delays outside
+the macro count from the mean clock arrival at its registers. The time left inside is the period less the
+outside delay and the setup uncertainty.
+
+=================================================  ==========  =========================  ===============
+Ports                                              Clock       Outside, max (min)         Inside
+=================================================  ==========  =========================  ===============
+``in_valid``, ``in_data``, ``in_const``,           clk         400 ps, 40% (0)            570 ps
+``in_addr``
+``in_ready``                                       clk         400 ps, 40% (0)            570 ps
+``out_ready``                                      clk         450 ps, 45% (0)            520 ps
+``out_valid``, ``out_data``                        clk         450 ps, 45% (0)            520 ps
+``ring_in_*``, ``ring_out_*``                      ring_clk    5 ns, 50% (0)              4.7 ns
+``scan_en``, ``scan_in``, ``scan_out``             own chain   10% (0)                    no function
+``rst_n``, ``ring_rst_n``                          own clock   1 ns wire bound, no hold   synchronizer
+every port, ``shift`` mode                         both        4 ns, 40% (0)              about 6 ns
+=================================================  ==========  =========================  ===============
+
+The specification's limits for the top hold these bounds (0.4, 0.45 and 5 ns in the functional mode, 10% for
+the scan ports and 40% for every port in the ``shift`` mode), and ``test_mode`` is held at 0 or 1 by case
+analysis in each mode. No path runs from an input port to an output port. ``in_valid`` and ``out_ready``
+also end on clock gate enables, whose clock leads their registers, so the specification estimates about
+430 and 400 ps inside for those paths.
+
+Inside the macro each tile pin is registered on both sides. The tile's side uses at most 40% of the period,
+and its constraints put 60% outside every pin, with a minimum of 19 ps (1.9%) on the core inputs. These are
+the top's own budgets and need nothing from the chip.
+
+Timing views
+------------
+
+``make tile-views`` and ``make top-write-views`` write each level's views into ``build/views`` and
+``build/views/top``. The tile's ``bcu_tile_ss.lib``, ``bcu_tile_tt.lib`` and ``bcu_tile_ff.lib`` are made in
+the same way from the standard cells' libraries of each corner. The top's are:
+
+=====================  =========  ======================================================  ================
+File                   Corner     Libraries                                               Conditions
+=====================  =========  ======================================================  ================
+``bcu_top_ss.lib``     slow       ASAP7 SS (LVT and SLVT), SRAM typical, tile SS view     0.63 V, 100 C
+``bcu_top_tt.lib``     typical    ASAP7 TT, SRAM typical, tile TT view                    0.70 V, 25 C
+``bcu_top_ff.lib``     fast       ASAP7 FF, SRAM typical, tile FF view                    0.77 V, 0 C
+=====================  =========  ======================================================  ================
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session with its corner alone, because
+with several corners loaded the fast view got the slow clock-to-output. The session reads the routed
+database and its extracted SPEF (ASAP7 has one set of RC rules for all corners), sources the level's own SDC
+with ``HANDOFF_VIEWS`` set, which leaves the clock ports without a driving cell, propagates the clocks and
+sets their source latency to 0. ``write_timing_model`` would otherwise count the driver into every arc.
+The SDC is read in its flow mode, in which paths from ``scan_en`` (and in the top from ``test_mode``) are
+false and the scan paths are timed at the functional period, so there is no separate view of the ``shift``
+mode. The derates are those of sign-off, 5% early and late on cells and wires and 10% on the SRAM.
+
+Beside the Liberty views are the abstract LEF, the routed netlist, the SPEF, the GDS and the SDC that the
+flow wrote at its final stage. That SDC is the flow's mode with the BUFx4 drivers on the clocks and with
+every port delay referenced to a register clock pin near the mean arrival. It documents the macro's own
+constraints, and is not meant for writing new views. ``scripts/manifest.py`` lists each folder's files in a
+``MANIFEST.rst`` with their sizes, SHA-256 sums, the commit and the run that made them.
+
+Sign-off itself times the flat layout of each level in two modes, ``func`` and ``shift``, at SS, TT and FF,
+with each mode and corner in a session of its own, on freshly extracted parasitics and with the drivers and
+loads above on every port, clocks included. The specification requires setup at SS and hold at SS and FF.
+
+The tile's views are from ``bcu_tile route 1`` (pass 2). At SS its view gives ``clk`` an insertion of 173.6 to
+202.1 ps for a rising edge, against 192 to 245 ps in the tile's own timing with the BUFx4 on its clock
+(runs/bcu_tile-route-1.rst). The top's views have not been written from a pass 2 database. The views kept
+with pass 2 come from the first pass's final database (``bcu_top final 1``), so ``make top-write-views`` has
+to run again on the database that is handed off.
+
+Scan and test mode
+------------------
+
+The macro has 76 scan chains, ``SCAN_CHAINS`` = 12 + 4 * 16, declared as ports. In the ``shift`` mode both
+clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1, every clock gate is open and the reset
+synchronizers are bypassed. In the functional mode both are 0.
+
+=====================  ===========  ============================  ================  ==========
+Chains                 Clock        Flops                         Level             Polarity
+=====================  ===========  ============================  ================  ==========
+0 to 8                 clk          662 each                      top               true
+9                      clk          660                           top               true
+10                     ring_clk     602                           top               true
+11                     ring_clk     601                           top               inverted
+12 + 4i, 13 + 4i       clk          375 each                      tile i            inverted
+14 + 4i, 15 + 4i       ring_clk     570 each                      tile i            true
+=====================  ===========  ============================  ================  ==========
+
+The chains hold 38,061 flops, 7,821 of them in the top, and the longest has 662. Every scan flop has only an
+inverting output, so a chain of odd length comes out inverted. Chains never cross clock domains. The eight
+flops of the four reset synchronizers (asynchronous reset, no scan equivalent) and the first stages of the
+three data synchronizers are on no chain. The lengths and polarities come from the scan shift simulation of
+the routed tile and of the top after clock tree run 6 (runs/scan_shift-1.rst, runs/scan_shift-2.rst), whose
+chains the second pass kept.
+
+What rests on the SRAM model
+----------------------------
+
+The kit's ``fakeram7_64x256`` has one Liberty view, at 0.7 V and 25 C, which the flow and sign-off read at
+every corner, with twice the usual derate on its own delays. Everything that depends on it is an estimate:
+
+* setup and hold of every path into and out of the four SRAMs, in particular the limb buffer read, the
+  constant store read into the broadcast root and the write paths from the input register;
+* the 80 ps by which the SRAMs' clock branches lead the registers, set for the macro's 50 ps input hold;
+* the SRAMs' power, taken as 5 mW each on top of their Liberty, and with it the top's drop;
+* DRC and LVS of the top, which take each SRAM as a black box with its LEF pins only. The GDS merge leaves
+  the SRAM cells empty (its log reads "LEF Cell 'fakeram7_64x256' ignored"), so the macro's GDS has no
+  memory layout in it.
+
+The chip team's real memory, with its own views at SS and FF, replaces all of these.
+
+Not checked
+-----------
+
+* The top is not signed off. After the first ECO round (``bcu_top final 3``) setup misses by 51.0 ps at SS
+  on 2 endpoints, hold by 8.6 ps at FF on 39, the ``shift`` mode's removal on ``rst_n`` by 40.3 ps, 45 pins
+  exceed the slew limit and the clock pin slew is 152.2 ps against 60. The ECO's second round, in the
+  ``shift`` mode, has not been run, and neither has a whole sign-off run after the ECO.
+* The top's views have not been written from a pass 2 database.
+* Flat timing of both levels was last run on ``bcu_top route 2``, before the ECO.
+* The scan shift simulation has not been run on the second pass's routed top.
+* Sign-off's DRC judged 316 of the top's 1,577 windows (``bcu_top final 2``) and 36 of the tile's 70.
+* The drop was analysed with every M9 strap fed along its length, not at bumps, and current density was
+  not judged.
+* Power is the typical corner's with the workload's activity, without glitches. No power at SS was
+  computed.
+* The Liberty views are not checked against the layout, and nothing checks that the top's budgets and the
+  chip's match. Sign-off judges neither.
+* The top's signal pins are on M4 and M5. Its pin script asks for M4 and M6 on the west and east edges and
+  M7 on the south edge, as the specification's table of pins says, but the flow's I/O placement step placed
+  them again on the platform's M4 and M5, except the clocks.
