@@ -77,7 +77,7 @@ for master in $(comm -13 <(echo "$defined") <(echo "$used")); do
     fail "no model for cell $master"
   fi
 done
-models=("$out/cells.v" "$out/physical.v" tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_64x256.sv)
+models=("$out/cells.v" "$out/physical.v" tb/models/ICGx1_ASAP7_75t_L.sv tb/models/ICGx4_ASAP7_75t_L.sv tb/models/fakeram7_64x256.sv)
 
 # Chains as stitched in the netlists, with every scan flop on exactly one
 python3 tb/scan_shift/scan_chains.py "$out/tile/netlist.v" --top bcu_tile --cells "${models[@]}" \

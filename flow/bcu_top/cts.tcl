@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   }
   if {$far > $leaf_reach && $spread < $far} {
     set box [$inst getBBox]
-    $inst setLocation [expr {$centre_x - [$box dx] / 2}] [expr {$centre_y - [$box dy] / 2}]
+    $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
     lappend moved_leaves $inst
     incr moved
     puts [format "Leaf %s moved to its %d registers: farthest %.1f um, then %.1f um from their centre" \

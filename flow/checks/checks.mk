@@ -19,7 +19,7 @@ check_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(CHECK_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: final-check-tile final-check-top flat-timing signoff signoff-build
+.PHONY: final-check-tile final-check-top hold-classes flat-timing signoff signoff-build
 .PHONY: signoff-tile signoff-top signoff-floorplan-tile signoff-floorplan-top signoff-four-state signoff-scan-shift
 .PHONY: signoff-mutant-proof
 
@@ -32,6 +32,12 @@ final-check-top:
 	CHECK_DESIGN=$(abspath $(TOP_DATABASE)) CHECK_REPORT=$(CHECKS)/bcu_top/final_check.txt \
 		$(call check_flow,bcu_top,bcu_top) run \
 		RUN_SCRIPT=$(CURDIR)/flow/checks/final_check.tcl RUN_LOG_NAME_STEM=final_check
+
+# Hold buffers of the top's tree step by the class of their endpoints
+hold-classes:
+	CHECK_DESIGN=$(abspath $(call results,bcu_top)/4_cts.odb) \
+		$(call check_flow,bcu_top,bcu_top) run \
+		RUN_SCRIPT=$(CURDIR)/flow/checks/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
 
 # The flow's run target, with sta in place of openroad, gives sta the top's libraries and platform
 flat-timing:
