@@ -12,6 +12,12 @@ set dbu [$block getDbUnitsPerMicron]
 set balance_step 16.0
 set ::eco_touched_nets {}
 
+# Commands around each round's insertions, for a caller whose parasitics need them (global_route.tcl)
+if {![info exists ::cb_before_insert]} {
+  set ::cb_before_insert {}
+  set ::cb_after_insert {}
+}
+
 source [file join [file dirname [info script]] clock_procs.tcl]
 
 # The groups of a clock, as the tree step made them: label, insertion point, sinks and lead
@@ -83,14 +89,18 @@ foreach clock {clk ring_clk} {
     }
     set target [tcl::mathfunc::max {*}$means]
     set added 0
+    eval $::cb_before_insert
     foreach group $groups mean $means {
       lassign $group label point sinks lead
-      set count [expr {min(8, int(floor(($target - $mean) / $balance_step + 0.5)))}]
+      # Whole buffers below the gap only: a rounded count overshoots the latest group, which then moves
+      # on by up to half a buffer in every round
+      set count [expr {min(8, int(floor(($target - $mean) / $balance_step)))}]
       for {set i 0} {$i < $count} {incr i} {
         set point [cb_add $point $clock]
         incr added
       }
     }
+    eval $::cb_after_insert
     puts [format "%s clock balance round %d: %d groups from %.1f to %.1f ps at SS, %d buffers added" \
       $clock $round [llength $groups] [tcl::mathfunc::min {*}$means] $target $added]
     if {$added == 0} {

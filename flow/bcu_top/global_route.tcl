@@ -23,24 +23,34 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt 
 # routing, with the same balance as the ECO's. Only the new buffers move in the legalization.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-global_route -start_incremental
 set block [ord::get_db_block]
-set placed {}
+set ::grt_placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        lappend ::grt_placed $inst
+        $inst setPlacementStatus LOCKED
     }
 }
-source [file join [file dirname [info script]] clock_balance.tcl]
-foreach inst $placed {
-    $inst setPlacementStatus LOCKED
-}
+# The buffers' insertion asks the detailed placer for legal sites, which crashes (SIGFPE in
+# Opendp::pointOffMacro) until the placer has run once in the session. With every cell locked it moves none.
 detailed_placement
-foreach inst $placed {
+
+# Each round measures on the global routes and inserts on placement estimates: on global routes every
+# insertion routes its nets again at once, a maze route of minutes in the congested centre. The new buffers
+# get their sites and routes once a round.
+set ::cb_before_insert {
+    global_route -start_incremental
+    estimate_parasitics -placement
+}
+set ::cb_after_insert {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+source [file join [file dirname [info script]] clock_balance.tcl]
+foreach inst $::grt_placed {
     $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 foreach clock {clk ring_clk} {
     set means [lmap group [cb_groups $clock] {expr {[mean_arrival [lindex $group 2]] + [lindex $group 3]}}]
     puts [format "Global route %s: %d groups from %.1f to %.1f ps at SS after the balance" $clock [llength $means] \
