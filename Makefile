@@ -157,7 +157,7 @@ $(call results,bcu_top)/5_1_grt.odb: $(call results,bcu_top)/4_cts.odb
 # (DRT-1231, runs/bcu_top-route-4.rst), so that net is routed again from the start.
 $(call results,bcu_top)/5_4_eco_flow.odb: $(call results,bcu_top)/5_3_fillcell.odb
 	export ECO_REROUTE_PINS='slot\[15\].port.result\[21\]$$_DFF_P_/SE'; \
-	$(call eco,bcu_top,flow,5_3_fillcell,5_4_eco_flow,repair_design,flow/bcu_top/clock_balance.tcl)
+	$(call eco,bcu_top,flow,5_3_fillcell,5_4_eco_flow,repair_design,flow/bcu_top/eco_pre_repair.tcl)
 
 $(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_4_eco_flow.odb
 	$(call eco,bcu_top,shift,5_4_eco_flow,5_route)

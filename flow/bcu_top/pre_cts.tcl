@@ -139,12 +139,12 @@ proc copy_gates {clock} {
       } else {
         set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_c${column}"]
         [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
-        # The test enable is a static tree, which placement left dont_touch
+        # The test enable is a static tree, which placement left dont_touch. The copy lengthens its leaf
+        # net to another column, so the net is left free for the repairs (kept dont_touch, it reached
+        # 1,853 ps of slew at a copy's SE on the global routes).
         set test_enable [[$gate findITerm SE] getNet]
-        set held [$test_enable isDoNotTouch]
         $test_enable setDoNotTouch 0
         [$copy findITerm SE] connect $test_enable
-        $test_enable setDoNotTouch $held
         [$copy findITerm CLK] connect $net
         set copy_net [new_net "${clock}_gated_${gate_count}_c${column}"]
         [$copy findITerm GCLK] connect $copy_net
