@@ -10,7 +10,7 @@ The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red
 
 The routed top (822.8 by 189.9 um, M6 wires in green and M7 in purple, with the sixteen tiles and four SRAMs under them), after the first ECO round on clock tree run 7, with the flow of commit 67b61ce (runs/bcu_top-route-4.rst). `make top-picture` draws it again.
 
-**Status: not signed off.** The tile is routed to GDS with its hand-off views, and its whole `signoff run` gives SIGNOFF PASS (runs/bcu_tile-signoff-2.txt), although two of the project's own targets for it (62% utilization and the planned outline) are missed. The top is routed to GDS for the second time, on a new clock tree (run 7: clock gates as ICGx4, each SRAM on its own branch 80 ps ahead of the registers, shorter trunk segments, upper-level clock nets on M5 to M7), with no routing violation. Before any ECO its whole `signoff run` gives SIGNOFF OPEN (runs/bcu_top-signoff-2.txt): 26 checks pass, DRC, LVS, routing, drop, crossings and levels among them, and slack (setup -76.1 ps at SS, hold -83.7 ps at FF), electrical, clocks and record are open on their pending rows. Its first ECO round balances the clock's groups on the extracted wires and then repairs slew, setup and hold; routed clean on its third try, it leaves setup -51.0 ps at SS on 2 endpoints and hold -8.6 ps at FF, against -382.6 and -26.2 ps after the first pass's ECO (sign-off's partial run of timing, clocks, electrical, LVS and routing, runs/bcu_top-signoff-3.txt; runs/bcu_top-route-4.rst). Its second round, in the shift mode, and a whole signoff run of the result have not been run. The open items are listed below and in `signoff/pending`. Figures below come from the runs named. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
+**Status: not signed off.** The third pass is under way. It shrinks the tile to 93.15 by 62.1 um (5,785 um2, under its new 5,800 um2 goal), sized from the area growth that the first routed tile measured, and builds the top again on it (807.2 by 187.2 um, 151,108 um2, under its 154,100 um2 goal), with a wire model fitted to the extracted routed top, static nets built as buffer trees, leaf clock buffers kept near their registers, scan chains ordered along the clock tree, and the clock balanced on global routes before detailed routing (runs/bcu_top-route-5.rst). At the time of this README both levels are in detailed routing, so neither has a routed database or a sign-off run of the third pass yet. The latest sign-off runs are those of the second pass: the tile of 95.1 by 63.5 um gave SIGNOFF PASS (runs/bcu_tile-signoff-2.txt) while missing its own 62% utilization target, and the top on it gave SIGNOFF OPEN before its ECO (runs/bcu_top-signoff-2.txt) and, after its first ECO round, setup -51.0 ps at SS and hold -8.6 ps at FF in a partial run (runs/bcu_top-signoff-3.txt). Figures below name their run, and the commit of each pass is given in `runs/index.rst`. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
 
 ## Targets and results
 
@@ -22,22 +22,23 @@ The routed top (822.8 by 189.9 um, M6 wires in green and M7 in purple, with the 
 | SLVT share, tile | at most 25% | 13.5% routed | `make final-check-tile` |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (its DRC judges 36 of the tile's 70 windows, as the command does) | `signoff run signoff/bcu_tile.toml` (signoff 1.6d) on the tile of flow and RTL commit 85caea0, runs/bcu_tile-signoff-2.txt |
 | Core clock, setup at SS (top, placed, routed tile's views, ideal clock) | WNS >= -50 ps after placement | +100.9 ps, TNS 0 | runs/bcu_top-route-2.rst, placement run 10 |
-| Top clock tree | trunk along the spine, balanced against the tiles | run 7: groups within 612.2 to 630.6 ps at SS after the tree step (SRAMs 80 ps ahead, as set); routed, 584.9 to 756.7 ps on extracted wires, and within 18.4 ps after the first ECO round's balance, which passes sign-off's port skew; clock slew 152.2 ps at TT on 90 of 7,832 clock pins against sign-off's 60 ps | runs/bcu_top-route-4.rst, runs/bcu_top-signoff-3.txt |
-| Top global routing | no overflow | 587 tracks of overflow after fifteen extra iterations (grt 6; 236 in grt 5), on M5 and M6 where the upper clock nets now run | runs/bcu_top-route-3.rst, runs/bcu_top-route-4.rst |
+| Top clock tree | trunk along the spine, balanced against the tiles | third pass, run 8: groups within 609.3 to 627.7 ps at SS after the tree step; on its global routes they spread again to 657.1-814.2 ps (clock nets detour round the spine's centre) and the balance there takes them within 26 ps (879.1 to 905.1 ps). Second pass, run 7: 612.2-630.6 ps at the tree step, 584.9-756.7 ps routed, balanced after routing by its ECO | runs/bcu_top-route-5.rst, runs/bcu_top-route-4.rst |
+| Hold buffers of the top's tree step | (plan: few, on long paths) | 1,816, 58 of them on scan inputs (6,110 and 3,426 in run 7), with the scan chains ordered along the tree | `make hold-classes`, runs/bcu_top-route-5.rst |
+| Top global routing | no overflow | 505 tracks of overflow, 425 on M6 around the spine's centre (third pass; 587 in the second, which detailed routing resolved) | runs/bcu_top-route-5.rst |
 | Top detailed routing | no violation | 0 after five iterations (84 min, route 2), and 0 again after the first ECO round's routing (99 min, its third try) | runs/bcu_top-route-4.rst |
 | Core clock, setup at SS (top, routed, run 7 after its first ECO round) | WNS >= 0 | -51.0 ps, 2 of 18,924 endpoints miss (sign-off's figure, partial run; -76.1 ps before the ECO, -382.6 ps after the first pass's) | runs/bcu_top-signoff-3.txt, runs/bcu_top-signoff-2.txt |
 | Hold at FF (top, routed, run 7 after its first ECO round) | WNS >= 0 | -8.6 ps, 39 endpoints miss (sign-off's figure, partial run; -83.7 ps before the ECO); removal -40.3 ps at SS in the shift mode on `rst_n` | runs/bcu_top-signoff-3.txt |
 | Whole sign-off, top | SIGNOFF PASS | before its ECO, SIGNOFF OPEN: 26 checks passed (DRC, LVS, routing, drop, crossings, levels, gate-level simulation among them); slack, electrical, clocks and record open on their pending rows. No whole run after the ECO yet | `signoff run signoff/bcu_top.toml` on the routed top of clock tree run 7 before its ECO, runs/bcu_top-signoff-2.txt |
-| Tile utilization | 62% final | 59.7% routed | `make final-check-tile` |
-| Tile outline | about 86 x 57 um, 1.5:1 | 95.1 x 63.5 um, 1.50:1 | runs/bcu_tile-place-1.rst |
+| Tile utilization | 62% final | 61.9% after the tree step of the third pass (3,379 um2 on 5,454 um2 of core); 59.7% routed in the second | the flow's check after the tree step, runs/bcu_tile-route-2.rst (routing in progress) |
+| Tile outline | at most 5,800 um2 (goal), 1.5:1 | 93.15 x 62.1 um, 5,785 um2, 1.50:1 (third pass; 95.1 x 63.5 um in the second) | `Tile outline` line of the floorplan log |
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench` |
-| Latency | at most 20 cycles | 17 cycles by design, RTL assertion at 20 | doc/plan.rst, rtl/bcu_top.sv |
-| Bench on the RTL | every run passes, under 40 s | 11 of 11 runs pass at both levels (the tile tested in place), 122 us simulated in 40 to 42 s on a busy machine | `signoff run --only bench`, runs/bench-2.rst |
+| Latency | at most 20 cycles | 17 cycles measured by the bench without backpressure (`LATENCY cycles 17`), RTL assertion at 20 | runs/bench-3.rst |
+| Bench on the RTL | every run passes, under 40 s | 15 of 15 checks pass, every reset requirement mapped to a run; the runs take 46 s on this machine under load, over the 40 s | `signoff run --only bench`, runs/bench-3.rst |
 | Mutants, top | 85% of 30 and 70% of 20 caught | 29 of 30, 20 of 20 in control logic, the survivor proven equivalent in the functional mode | runs/bench-1.rst, CI, runs/mutant_proof-1.rst |
 | Mutants, tile | 85% of 30 and 70% of 20 caught | 28 of 30, 18 of 20 in control logic | runs/bench-1.rst, CI |
 | Coverage | 90% of lines and branches | top 100% and 99.5%, tile 100% and 100%, no exclusions | `signoff run --only coverage` at both levels, in CI |
-| SLVT share, top | at most 25% | 5.7% after clock tree run 7 (5.4% on the first pass's final database) | the tree step's log, runs/bcu_top-route-4.rst; `make final-check-top`, runs/bcu_top-route-3.rst |
-| Top outline | about 750 x 175 um (revised plan) | 822.8 x 189.9 um | runs/bcu_top-route-2.rst |
+| SLVT share, top | at most 25% | 6.3% after the third pass's tree step (5.7% after run 7) | the tree step's log, runs/bcu_top-route-5.rst |
+| Top outline | at most 154,100 um2 (goal), about 5:1 | 807.2 x 187.2 um, 151,108 um2, 4.3:1 (third pass; 822.8 x 189.9 um in the second); the spine stays 60 um for the routing demand across it | doc/plan.rst, runs/bcu_top-route-5.rst |
 | Cells, whole unit | about 385,000 | 16 x 22,204 + 26,732 = 381,996 at the first synthesis | runs/size.rst |
 | Reset behaviour, four-state | no control output unknown after reset | passes in three reset orders | `scripts/four_state.sh`, runs/four_state-1.rst |
 | Scan chains | every flop on a chain, none over about 1,000 | 76 chains, 38,061 flops, longest 662, all shift through | `scripts/scan_shift.sh` on the routed tile and the top after its clock tree, runs/scan_shift-2.rst |
@@ -66,10 +67,11 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make` | the hand-off views of both levels (`make tile-views`, `make top-views`): GDS, LEF, Liberty at SS, FF and TT (one session a corner), netlist, SPEF and SDC |
 | `make tile-place`, `make tile-check` | the tile from RTL to detailed placement, and its checks in both modes |
 | `make tile-final`, `make tile-views` | the tile through clock tree, routing, the ECO stage and GDS, then its LEF, Liberty at SS, FF and TT (one session a corner), netlist, SPEF and SDC in `build/views` |
-| `make tile-place-views` | estimated LEF and Liberty of the placed tile, for starting the top before the tile is routed |
+| `make tile-place-views`, `make tile-cts-views` | estimated LEF and Liberty of the placed tile or of its tree step (one session a corner, no driving cell on the clocks), for starting the top before the tile is routed |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top with the tile as a hardened block, from synthesis to placement, clock trees, routing (its own global routing stage, then the flow's detailed routing) with two ECO rounds (the flow's mode with the clock balance on extracted wires, then the shift mode), and GDS |
 | `make top-write-views` | the top's views from its final database as it stands, without running its stages again |
 | `make final-check-tile`, `make final-check-top`, `make flat-timing` | the project's own checks of a level's final database (SLVT share, utilization, clock skew, insertion and slew, accumulate loop slack) and the flat timing of the whole unit |
+| `make hold-classes` | the hold buffers of the top's tree step counted by the class of their endpoints (scan inputs, SRAM, tile and port inputs, functional D pins) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs `signoff run` on the tile and the top and the project's own scripts, failing at the end if any failed |
 | `scripts/four_state.sh`, `scripts/scan_shift.sh` | the four-state reset simulation (Icarus) and the scan shift simulation of every chain at gate level |
 | `scripts/mutant_proof.sh` | the proof that the surviving top mutant is equivalent in the functional mode, and the same proof on a known-bad spine port, which must fail (SymbiYosys, in CI and in `make signoff`) |
@@ -83,12 +85,15 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 
 ## Open
 
-- The top's timing after routing. The second pass (clock tree run 7, runs/bcu_top-route-4.rst) routed clean and, before any ECO, missed setup by 76.1 ps at SS and hold by 83.7 ps at FF. Its first ECO round balances the clock's groups on the extracted wires (from 584.9-756.7 to 794.7-813.1 ps at SS), which alone takes hold at FF to -32.0 ps, then repairs slew, setup and hold (227 hold buffers, against 3,422 in the first pass, whose ECO had timed its new nets on no wire; new nets are now estimated under the extracted parasitics). Routed clean on the round's third try (the second stopped on DRT-1231 on an untouched net of the scan enable, which is now routed from the start), it leaves setup -51.0 ps at SS on 2 endpoints (`input_stage.head_const` to `sequencer.ack` across the spine), hold -8.6 ps at FF on 39 and 45 pins over the slew limit (runs/bcu_top-signoff-3.txt, a partial run). The round's routing took 99 minutes for 6,509 nets, as long as the first routing.
-- The clock after routing. Clock slew reaches 152.2 ps at TT on 90 of 7,832 clock pins against sign-off's 60 ps (201.6 ps in the first pass), on long leaf nets such as slot 7's port registers'. The ECO's balance adds about 180 ps of latency. The upper clock nets now route on M5 to M7, which raised global routing's overflow from 236 to 587 tracks, all resolved by the detailed router.
-- The shift mode's removal check on `rst_n` to the core reset synchronizer misses by 40.3 ps at SS (49.9 before the ECO), since the flow's mode, like the functional one, takes the resets' hold out. The second ECO round therefore runs in the shift mode; it has not been run yet, so the finish, GDS and partial sign-off of the ECO'd top come from the first round's database, copied to `5_route.odb` by hand. The functional mode's reset bound now passes: its budget counts from the pins, where it had counted from the mean clock arrival and missed by 99.9 ps.
-- Flat timing of the whole unit on the final netlists of the tile and of the top's route 2 (before its ECO) misses as the top does: setup -76.1 ps at SS, hold -83.7 ps at FF in both modes, and -56.6 ps at FF across a tile boundary, from tile 7's results to the spine registers beside it, whose leaf net has the worst clock slew (`make flat-timing`, 27 items passed, 5 failed). `make signoff` has not been run end to end.
-- The top has no row in `runs/signoff.csv` yet, so sign-off's record check fails. Its figures are to be recorded by the first whole run after its timing closes.
-- The tile is 95.1 by 63.5 um against the planned 86 by 57 um, because its synthesized area (3,009 um2) already exceeds 62% of the planned core, and it ends at 59.7% utilization routed against 62%. The top grows with it, and with the 60 um spine, to 822.8 by 189.9 um, an aspect ratio of 4.3:1 against about 5:1.
+- The third pass has no routed database yet. Both levels were in detailed routing when this README was written: the tile from its global routes with no overflow, the top from global routes with 505 tracks of overflow and, on those routes, setup at -189.2 ps at SS and hold at -85.0 ps at FF (runs/bcu_top-route-5.rst). The top's ECO stage, its finish and its whole sign-off, the tile's ECO stage, views and sign-off, flat timing and the final checks are still to run on them. Until then the routed figures in the table are the second pass's.
+- The top's clock on routed wires. The wire model fitted to the extracted routed top did not take away the spread that routing adds, since clock nets detour round the spine's centre; the balance on global routes lines the groups up at about 260 ps more latency. A tree whose trunk and branches avoid the congested centre, or routed first, is the open fix.
+- The top's timing. In the second pass the first ECO round left setup -51.0 ps at SS on 2 endpoints (`input_stage.head_const` to `sequencer.ack`, launched from a gated branch 105 ps after the capture branch once the ECO had balanced the clock), hold -8.6 ps at FF and 45 pins over the slew limit (runs/bcu_top-signoff-3.txt). The third pass's tree step no longer shows that path among its worst.
+- ECO routing. The first ECO round's detailed routing took 99 minutes, as long as the first routing, since the router's first two iterations go over the whole die. An incremental ECO routing is being worked on and has not landed.
+- Clock-pin slew on the routed top (152.2 ps at TT on 90 pins in the second pass). The third pass moves leaf buffers that end far from their registers and gives each tile pin its own buffer; its routed figure is not measured yet.
+- Flat timing of the whole unit exists only for the second pass (setup -76.1 ps at SS, hold -83.7 ps at FF, build/checks/flat/flat_timing.txt, runs/bcu_top-route-4.rst).
+- The top has no row in `runs/signoff.csv` yet, so sign-off's record check fails.
+- `make signoff` has not run end to end. It builds the tile and then the top one after the other, which on this machine under load takes longer than a session.
+- Synthesis merges the reset trees' level-1 registers despite their `(* keep *)`, so one register drives the reset of all 16 tiles; the static buffer tree carries it and its timing passes (signoff/pending).
+- The bench's runs take 46 s under load against the 40 s aimed at, and a planted fault in the reset of STATUS.const_error shows only with one random-reset seed (tb/pending).
 - The reset synchronizers' flops (four synchronizers, eight flops) are asynchronous-reset flops with no scan twin and stay off the chains, as do the first stages of the three data synchronizers.
 - One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in CI and in `make signoff`. Debian has no package of SymbiYosys, so `.ci/run` stops when the machine image lacks `sby`, as it does for the other EDA tools. Two of the tile's mutants survive (two nodes of the quotient's carry-save tree that the correction absorbs, and the tile's reset register stuck at 1). The bar is met at both levels.
-- The bench takes 40 to 42 s on a busy machine against the 40 s aimed at.
