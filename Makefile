@@ -167,11 +167,13 @@ top-final: top-route
 	CHECK_SPEF=$(call results,bcu_top)/6_final.spef $(call check,bcu_top,6_final.odb,func)
 	CHECK_SPEF=$(call results,bcu_top)/6_final.spef $(call check,bcu_top,6_final.odb,shift)
 
-# Layout picture of the routed top: cell and tile outlines and the M6 and M7 wires
+# Layout picture of the routed top: tile and SRAM outlines with their names, the spine with its edge stages
+# (the fences' widths, TOP_INPUT_FENCE and TOP_OUTPUT_FENCE), the pins and the clock trunk's wires
 top-picture: top-final
 	klayout -zz -r flow/common/picture.py -rd def=$(call results,bcu_top)/6_final.def \
 		-rd lefs=$(tile_lefs):$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef:$(BUILD)/views/bcu_tile.lef \
-		-rd layers=OUTLINE:M6:M7 -rd width=1200 -rd height=300 -rd png=$(BUILD)/bcu_top/bcu_top_route.png
+		-rd layers=OUTLINE -rd trunk=clk_trunk:ring_clk_trunk -rd stages=30:50 \
+		-rd width=1200 -rd height=300 -rd png=$(BUILD)/bcu_top/bcu_top_route.png
 
 # Hand-off views of the top, one session a corner, in build/views/top
 top-views: top-final
