@@ -140,3 +140,7 @@ detailed routing anyway, since this session had no time for another global route
 on extracted wires. With placement estimates over the balanced routes (which no longer show the detours), the
 worst setup endpoints are the sequencer's bank state and the enables of clock gates (-68.9 ps), and the
 worst hold the output pipeline's beat registers (-69.2 ps at FF).
+
+The picture ``runs/pictures/bcu_top_pass2_trunk.png`` (``flow/common/picture.py`` on the second pass's final
+DEF, clock trunk nets in red) shows where the detours are: the trunk leaves the spine's centre line and loops
+round both SRAM pairs, over the tiles 3, 4, 11 and 12.

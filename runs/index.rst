@@ -45,6 +45,11 @@ bcu_top eco 3     ECO         stopped   n/a       n/a        761          n/a  n
 bcu_top final 2   routed      -76.1     -210.9    -83.7      0            0    6,286 um2  bcu_top-signoff-2.txt
 bcu_top eco 4     ECO         -51.0 *   -51.0 *   -8.6 *     0            n/a  n/a        bcu_top-route-4.rst
 bcu_top final 3   routed      -51.0     -51.8     -8.6       0            n/a  n/a        bcu_top-signoff-3.txt
+bcu_tile place 3  placement   +73.4     0         +6.6       0.194        n/a  3,133 um2  bcu_tile-route-2.rst
+bcu_tile cts 3    clock tree  +49.1     0         +7.8       n/a          n/a  3,379 um2  bcu_tile-route-2.rst
+bcu_top place 11  placement   +91.1     0         -6.5       0.193        n/a  5,578 um2  bcu_top-route-5.rst
+bcu_top cts 8     clock tree  -7.8      -14.7     +0.6       n/a          n/a  6,335 um2  bcu_top-route-5.rst
+bcu_top grt 7     global rt.  -189.2 *  -4,045 *  -85.0 *    505          n/a  n/a        bcu_top-route-5.rst
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 Figures marked * are the flow's own mode (scan enable and test mode free), timed by the ECO stage's own
@@ -55,5 +60,5 @@ flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-chec
 four_state-1.rst (the four-state reset simulation), scan_shift-1.rst and scan_shift-2.rst (the scan shift
 simulation, on the placed top and after the top's clock tree run 6), bench-1.rst
 (the bench brought to the input stage, and the mutants of both levels), bench-2.rst (the bench's core reset
-with constant beats in flight), bcu_top-signoff-1.txt and bcu_top-signoff-2.txt (the top's whole signoff runs), bcu_top-signoff-3.txt (a partial run, timing, clocks, electrical, LVS and routing, after the second pass's first ECO round), mutant_proof-1.rst (the proof that the surviving top mutant is equivalent in
+with constant beats in flight), bench-3.rst (the reset requirements mapped to runs, the latency), bcu_top-signoff-1.txt and bcu_top-signoff-2.txt (the top's whole signoff runs), bcu_top-signoff-3.txt (a partial run, timing, clocks, electrical, LVS and routing, after the second pass's first ECO round), mutant_proof-1.rst (the proof that the surviving top mutant is equivalent in
 the functional mode).
