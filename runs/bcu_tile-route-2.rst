@@ -61,7 +61,9 @@ end-of-line keep-outs)::
     [INFO DRT-0199]   Number of violations = 14.
     [INFO DRT-0199]   Number of violations = 14.
 
-From the sixth iteration on, each iteration ran on about one thread for 20 to 35 minutes
-(``cpu time = 00:20:40, elapsed time = 00:20:44``), against the first iterations' eight. The run was still in
-detailed routing when this record was written, so the routed utilization, the ECO stage, the views and the
-sign-off of this tile are not in it.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+From the sixth iteration on, each iteration ran on about one thread for 20 to 45 minutes
+(``cpu time = 00:20:40, elapsed time = 00:20:44``), against the first iterations' eight, and the routing took
+4 h 22 min in all (2 h 6 min for route 1 on a less loaded machine). It ended clean after eleven iterations.
