@@ -99,7 +99,7 @@ tile_lefs := $(ASAP7_LEF)/asap7_tech_1x_201209.lef:$(ASAP7_LEF)/asap7sc7p5t_28_L
 
 tile-picture: tile-final
 	klayout -zz -r flow/common/picture.py -rd def=$(call results,bcu_tile)/6_final.def -rd lefs=$(tile_lefs) \
-		-rd layers=OUTLINE:M4:M5 -rd width=900 -rd height=600 -rd png=$(BUILD)/bcu_tile/bcu_tile_route.png
+		-rd layers=OUTLINE:M4:M5 -rd pin_um=0.3 -rd width=900 -rd height=600 -rd png=$(BUILD)/bcu_tile/bcu_tile_route.png
 
 # Estimated views of the placed tile (tile-place-views) or of its tree step (tile-cts-views), so that the top
 # can start before the tile is routed. They come from views.tcl, as the final views do, since the flow's own

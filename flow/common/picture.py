@@ -120,7 +120,7 @@ palette = {"OUTLINE": 0x5b7fa6, "M4": 0xf6b26b, "M5": 0xd05050, "M6": 0x6aa84f, 
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name or ""
-    if name.endswith(".PIN") or info.layer >= 1000:
+    if name.endswith((".PIN", ".LABEL")) or info.layer >= 1000:
         continue
     base = name.split(".")[0].split("_")[0]
     if base in shown:

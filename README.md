@@ -4,7 +4,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 ![Routed tile](runs/pictures/bcu_tile_route.png)
 
-The routed tile (95.1 by 63.5 um, M4 wires in orange and M5 supply straps in red), from `make tile-final` on the flow of commit 826c943, with the tile RTL of commit b5b8957. `make tile-picture` draws it again.
+The routed tile of the third pass (93.15 by 62.1 um, cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green: the spine's data, clocks, resets and scan on the north edge, the ring on the short edges), from the tile of runs/bcu_tile-route-2.rst. `make tile-picture` draws it again.
 
 ![Routed top](runs/pictures/bcu_top_route.png)
 
