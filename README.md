@@ -6,9 +6,9 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile of the third pass (93.15 by 62.1 um, cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green: the spine's data, clocks, resets and scan on the north edge, the ring on the short edges), from the tile of runs/bcu_tile-route-2.rst. `make tile-picture` draws it again.
 
-![Routed top](runs/pictures/bcu_top_route.png)
+![Routed top](runs/pictures/bcu_top_pass2_trunk.png)
 
-The routed top (822.8 by 189.9 um, M6 wires in green and M7 in purple, with the sixteen tiles and four SRAMs under them), after the first ECO round on clock tree run 7, with the flow of commit 67b61ce (runs/bcu_top-route-4.rst). `make top-picture` draws it again.
+The routed top of the second pass (822.8 by 189.9 um): the sixteen tiles and four SRAMs with their names, the spine with the input stage and output buffer at its ends, the signal pins in green and the clock trunk's routed wires in red, which detour round the SRAMs at the spine's centre (runs/bcu_top-route-5.rst). `make top-picture` draws it again from the top's final DEF.
 
 **Status: not signed off.** The third pass is under way. It shrinks the tile to 93.15 by 62.1 um (5,785 um2, under its new 5,800 um2 goal), sized from the area growth that the first routed tile measured, and builds the top again on it (807.2 by 187.2 um, 151,108 um2, under its 154,100 um2 goal), with a wire model fitted to the extracted routed top, static nets built as buffer trees, leaf clock buffers kept near their registers, scan chains ordered along the clock tree, and the clock balanced on global routes before detailed routing (runs/bcu_top-route-5.rst). At the time of this README both levels are in detailed routing, so neither has a routed database or a sign-off run of the third pass yet. The latest sign-off runs are those of the second pass: the tile of 95.1 by 63.5 um gave SIGNOFF PASS (runs/bcu_tile-signoff-2.txt) while missing its own 62% utilization target, and the top on it gave SIGNOFF OPEN before its ECO (runs/bcu_top-signoff-2.txt) and, after its first ECO round, setup -51.0 ps at SS and hold -8.6 ps at FF in a partial run (runs/bcu_top-signoff-3.txt). Figures below name their run, and the commit of each pass is given in `runs/index.rst`. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
 
