@@ -67,3 +67,36 @@ end-of-line keep-outs)::
 From the sixth iteration on, each iteration ran on about one thread for 20 to 45 minutes
 (``cpu time = 00:20:40, elapsed time = 00:20:44``), against the first iterations' eight, and the routing took
 4 h 22 min in all (2 h 6 min for route 1 on a less loaded machine). It ended clean after eleven iterations.
+
+ECO stage, views and sign-off
+-----------------------------
+
+The ECO stage found nothing to repair on the extracted wires (hold at FF above its 6 ps margin)::
+
+    ECO slow: setup WNS 43.0 ps, TNS 0.0 ps, hold WNS 17.8 ps
+    ECO fast: setup WNS 236.8 ps, TNS 0.0 ps, hold WNS 8.4 ps
+
+The finish, the flow's checks in both modes and the views (one session a corner) followed. The project's
+final check passed all 19 items (``make final-check-tile``)::
+
+    pass  SLVT share 3358 of 24815 standard cells, 13.5% (at most 25%)
+    pass  utilization 62.20% of the core, target 62% (judged in [61.5, 62.5))
+    pass  SS func: accumulate loop (32 registers) worst slack 353.6 ps, ending at accumulate.accumulator[22]$_DFF_P_/D
+
+The whole sign-off run, with ``--record``, gave SIGNOFF PASS with the die-area goal met
+(runs/bcu_tile-signoff-3.txt). It took 45 minutes on four cores beside the top's routing. Its first try
+stopped with SIGNOFF ERROR, since the project then kept two lists of open items (``tb/pending`` beside
+``signoff/pending``); they are one list now.
+
+==========================  ====================  ====================
+Figure (sign-off)           Route 1               Route 2
+==========================  ====================  ====================
+Die                         6,033.7 um2           5,784.6 um2
+Utilization                 59.7%                 62.2%
+Setup at SS                 +51.2 ps              +43.0 ps
+Hold at FF                  +9.2 ps               +8.4 ps
+Wire length                 97,000 um             96,168 um
+Power (workload)            4.90 mW               4.88 mW
+Drop                        0.19%                 0.20%
+Clock slew at TT            n/a                   34.5 ps
+==========================  ====================  ====================

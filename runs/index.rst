@@ -47,6 +47,7 @@ bcu_top eco 4     ECO         -51.0 *   -51.0 *   -8.6 *     0            n/a  n
 bcu_top final 3   routed      -51.0     -51.8     -8.6       0            n/a  n/a        bcu_top-signoff-3.txt
 bcu_tile place 3  placement   +73.4     0         +6.6       0.194        n/a  3,133 um2  bcu_tile-route-2.rst
 bcu_tile cts 3    clock tree  +49.1     0         +7.8       n/a          n/a  3,379 um2  bcu_tile-route-2.rst
+bcu_tile route 2  routed      +43.0     0         +8.4       0            0    3,370 um2  bcu_tile-signoff-3.txt
 bcu_top place 11  placement   +91.1     0         -6.5       0.193        n/a  5,578 um2  bcu_top-route-5.rst
 bcu_top cts 8     clock tree  -7.8      -14.7     +0.6       n/a          n/a  6,335 um2  bcu_top-route-5.rst
 bcu_top grt 7     global rt.  -189.2 *  -4,045 *  -85.0 *    505          n/a  n/a        bcu_top-route-5.rst
