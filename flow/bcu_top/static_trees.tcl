@@ -171,16 +171,18 @@ proc static_sinks {net} {
   return $sinks
 }
 
-# insert_buffer crashes without -buffer_name and -net_name, and takes -net only with several loads
+# insert_buffer crashes without -buffer_name and -net_name, and takes -net only with several loads. Nets and
+# buffers get different prefixes, since with one prefix a net and an instance can take the same name, which
+# Verilog netlists do not allow.
 proc static_insert {net loads cell x y name} {
   lassign [static_clear $x $y] x y
   set location [list [format %.3f $x] [format %.3f $y]]
   if {[llength $loads] > 1} {
     set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
-      -location $location -buffer_name ${name}_ -net_name ${name}_]
+      -location $location -buffer_name ${name}_ -net_name ${name}_net_]
   } else {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name ${name}_ \
-      -net_name ${name}_]
+      -net_name ${name}_net_]
   }
   return [list $x $y $buffer]
 }
