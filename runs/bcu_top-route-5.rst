@@ -144,3 +144,58 @@ worst hold the output pipeline's beat registers (-69.2 ps at FF).
 The picture ``runs/pictures/bcu_top_pass2_trunk.png`` (``flow/common/picture.py`` on the second pass's final
 DEF, clock trunk nets in red) shows where the detours are: the trunk leaves the spine's centre line and loops
 round both SRAM pairs, over the tiles 3, 4, 11 and 12.
+
+Detailed routing
+----------------
+
+Detailed routing ended clean after seven iterations, in 2 h 14 min with eight threads on the loaded machine
+(84 minutes for the second pass's route 2), with 962,356 um of wire (951,247 um in route 2)::
+
+    [INFO DRT-0199]   Number of violations = 18100.
+    [INFO DRT-0199]   Number of violations = 1712.
+    [INFO DRT-0199]   Number of violations = 692.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The top was routed on the tile's estimated LEF, whose obstructions start 1.057 um above the tile's lower
+edge where the routed tile's start at 0.325 um; the top's sign-off DRC and LVS have to show whether any top
+wire lies in that band (signoff/pending).
+
+Routed and extracted
+--------------------
+
+We extracted the routed top (``flow/common/extract.tcl``) and timed it in the flow's mode on the extracted
+parasitics at both corners, with the clock groups measured as the balance measures them::
+
+    Routed slow: setup WNS -95.6 ps, TNS -1215.0 ps, hold WNS -85.9 ps
+    Routed fast: setup WNS 187.6 ps, TNS 0.0 ps, hold WNS -94.4 ps
+    Routed clk: 97 groups from 819.8 to 875.1 ps at SS
+    Routed ring_clk: 116 groups from 612.3 to 653.1 ps at SS
+
+Balanced on the global routes, the groups of ``clk`` spread over 55 ps once routed, against 172 ps in the
+second pass (584.9 to 756.7 ps), which balanced only after routing. That is still over the port skew bar,
+so the ECO's balance has a trim of about 55 ps left, not the 180 ps of the second pass. The worst setup
+endpoints are the spine registers beside tiles 0 and 15 at the ends of the spine (``term_last``,
+``term_first``, ``v_valid``, -95.6 ps) and ``sequencer.ack`` (-80.7 ps). The worst hold is on
+``quarter[2].registers.factor`` (-94.4 ps at FF). The electrical check's view shows slew up to 722.7 ps on
+placement buffers (``place9702/A``).
+
+=======================================  ====================  ====================
+Figure, routed and extracted, flow mode  Route 2 (second)      Route 3 (third)
+=======================================  ====================  ====================
+``clk`` groups at SS                     584.9 to 756.7 ps     819.8 to 875.1 ps
+``ring_clk`` groups at SS                n/a                   612.3 to 653.1 ps
+Setup at SS                              -76.1 ps              -95.6 ps
+Hold at FF                               -83.7 ps              -94.4 ps
+Wire                                     951,247 um            962,356 um
+=======================================  ====================  ====================
+
+The scan shift simulation passed on the tile of the third pass and the top after its tree step, with the
+chains ordered along the tree (every chain, 622 s). Its first try stopped in Verilator, since the static
+trees had given 480 nets the name of a buffer; the static trees now name their nets apart, and the
+simulation ran on a copy with those nets renamed.
+
+Not run in this pass yet: the top's ECO rounds, its finish, its whole sign-off, flat timing and its final
+checks.
