@@ -10,7 +10,7 @@ The routed tile of the third pass (93.15 by 62.1 um, cell outlines in blue, M4 w
 
 The routed top of the second pass (822.8 by 189.9 um): the sixteen tiles and four SRAMs with their names, the spine with the input stage and output buffer at its ends, the signal pins in green and the clock trunk's routed wires in red, which detour round the SRAMs at the spine's centre (runs/bcu_top-route-5.rst). `make top-picture` draws it again from the top's final DEF.
 
-**Status: not signed off.** The third pass is under way. It shrinks the tile to 93.15 by 62.1 um (5,785 um2, under its new 5,800 um2 goal), sized from the area growth that the first routed tile measured, and builds the top again on it (807.2 by 187.2 um, 151,108 um2, under its 154,100 um2 goal), with a wire model fitted to the extracted routed top, static nets built as buffer trees, leaf clock buffers kept near their registers, scan chains ordered along the clock tree, and the clock balanced on global routes before detailed routing (runs/bcu_top-route-5.rst). The tile of the third pass is routed and signed off: SIGNOFF PASS with its die-area goal met, 62.20% utilization and the project's final check passing (runs/bcu_tile-signoff-3.txt, runs/bcu_tile-route-2.rst). The top of the third pass was in detailed routing at the time of this README, so its latest sign-off runs are the second pass's: the top on the second pass's tile gave SIGNOFF OPEN before its ECO (runs/bcu_top-signoff-2.txt) and, after its first ECO round, setup -51.0 ps at SS and hold -8.6 ps at FF in a partial run (runs/bcu_top-signoff-3.txt). Figures below name their run, and the commit of each pass is given in `runs/index.rst`. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
+**Status: not signed off.** The third pass is under way. It shrinks the tile to 93.15 by 62.1 um (5,785 um2, under its new 5,800 um2 goal), sized from the area growth that the first routed tile measured, and builds the top again on it (807.2 by 187.2 um, 151,108 um2, under its 154,100 um2 goal), with a wire model fitted to the extracted routed top, static nets built as buffer trees, leaf clock buffers kept near their registers, scan chains ordered along the clock tree, and the clock balanced on global routes before detailed routing (runs/bcu_top-route-5.rst). The tile of the third pass is routed and signed off: SIGNOFF PASS with its die-area goal met, 62.20% utilization and the project's final check passing (runs/bcu_tile-signoff-3.txt, runs/bcu_tile-route-2.rst). The top of the third pass is routed clean (962,356 um, runs/bcu_top-route-5.rst), and on its extracted wires in the flow's mode it misses setup by 95.6 ps at SS and hold by 94.4 ps at FF before any ECO, with the groups of `clk` within 55 ps (172 ps in the second pass). Its ECO rounds and sign-off have not run, so its latest sign-off runs are the second pass's: the top on the second pass's tile gave SIGNOFF OPEN before its ECO (runs/bcu_top-signoff-2.txt) and, after its first ECO round, setup -51.0 ps at SS and hold -8.6 ps at FF in a partial run (runs/bcu_top-signoff-3.txt). Figures below name their run, and the commit of each pass is given in `runs/index.rst`. **RTL freeze: commit 826c943** (the RTL of both levels is unchanged since then).
 
 ## Targets and results
 
@@ -22,10 +22,10 @@ The routed top of the second pass (822.8 by 189.9 um): the sixteen tiles and fou
 | SLVT share, tile | at most 25% | 13.5% routed | `make final-check-tile` |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed with the die-area goal met (its DRC judges 36 of the tile's 70 windows, as the command does), figures recorded in runs/signoff.csv | `signoff run signoff/bcu_tile.toml --record` (signoff 1.6d) on the tile of flow commit 0ff5e51, runs/bcu_tile-signoff-3.txt |
 | Core clock, setup at SS (top, placed, routed tile's views, ideal clock) | WNS >= -50 ps after placement | +100.9 ps, TNS 0 | runs/bcu_top-route-2.rst, placement run 10 |
-| Top clock tree | trunk along the spine, balanced against the tiles | third pass, run 8: groups within 609.3 to 627.7 ps at SS after the tree step; on its global routes they spread again to 657.1-814.2 ps (clock nets detour round the spine's centre) and the balance there takes them within 26 ps (879.1 to 905.1 ps). Second pass, run 7: 612.2-630.6 ps at the tree step, 584.9-756.7 ps routed, balanced after routing by its ECO | runs/bcu_top-route-5.rst, runs/bcu_top-route-4.rst |
+| Top clock tree | trunk along the spine, balanced against the tiles | third pass, run 8: groups within 609.3 to 627.7 ps at SS after the tree step; on its global routes they spread again to 657.1-814.2 ps (clock nets detour round the spine's centre) and the balance there takes them within 26 ps (879.1 to 905.1 ps); routed and extracted they lie within 55 ps (819.8 to 875.1 ps). Second pass, run 7: 612.2-630.6 ps at the tree step, 584.9-756.7 ps routed, balanced after routing by its ECO | runs/bcu_top-route-5.rst, runs/bcu_top-route-4.rst |
 | Hold buffers of the top's tree step | (plan: few, on long paths) | 1,816, 58 of them on scan inputs (6,110 and 3,426 in run 7), with the scan chains ordered along the tree | `make hold-classes`, runs/bcu_top-route-5.rst |
 | Top global routing | no overflow | 505 tracks of overflow, 425 on M6 around the spine's centre (third pass; 587 in the second, which detailed routing resolved) | runs/bcu_top-route-5.rst |
-| Top detailed routing | no violation | 0 after five iterations (84 min, route 2), and 0 again after the first ECO round's routing (99 min, its third try) | runs/bcu_top-route-4.rst |
+| Top detailed routing | no violation | 0 after seven iterations (third pass, 2 h 14 min under load); 0 in the second pass's route 2 and its first ECO round | runs/bcu_top-route-5.rst, runs/bcu_top-route-4.rst |
 | Core clock, setup at SS (top, routed, run 7 after its first ECO round) | WNS >= 0 | -51.0 ps, 2 of 18,924 endpoints miss (sign-off's figure, partial run; -76.1 ps before the ECO, -382.6 ps after the first pass's) | runs/bcu_top-signoff-3.txt, runs/bcu_top-signoff-2.txt |
 | Hold at FF (top, routed, run 7 after its first ECO round) | WNS >= 0 | -8.6 ps, 39 endpoints miss (sign-off's figure, partial run; -83.7 ps before the ECO); removal -40.3 ps at SS in the shift mode on `rst_n` | runs/bcu_top-signoff-3.txt |
 | Whole sign-off, top | SIGNOFF PASS | before its ECO, SIGNOFF OPEN: 26 checks passed (DRC, LVS, routing, drop, crossings, levels, gate-level simulation among them); slack, electrical, clocks and record open on their pending rows. No whole run after the ECO yet | `signoff run signoff/bcu_top.toml` on the routed top of clock tree run 7 before its ECO, runs/bcu_top-signoff-2.txt |
@@ -85,7 +85,7 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 
 ## Open
 
-- The third pass's top has no routed database yet. It was in detailed routing when this README was written, from global routes with 505 tracks of overflow and, on those routes, setup at -189.2 ps at SS and hold at -85.0 ps at FF (runs/bcu_top-route-5.rst). Its ECO stage (on the routed tile's views), finish and whole sign-off, flat timing and the top's final checks are still to run. Until then the top's routed figures in the table are the second pass's.
+- The third pass's top is routed but not yet through its ECO rounds. On its extracted wires, in the flow's mode, setup misses by 95.6 ps at SS (the spine registers beside tiles 0 and 15, and `sequencer.ack`) and hold by 94.4 ps at FF (`quarter[2].registers.factor`), and slew reaches 722.7 ps on placement buffers (runs/bcu_top-route-5.rst). It was routed on the tile's estimated LEF, whose obstructions differ from the routed tile's by 0.73 um at the lower edge (signoff/pending). Its ECO stage on the routed tile's views, finish, whole sign-off, flat timing and final checks are still to run.
 - The top's clock on routed wires. The wire model fitted to the extracted routed top did not take away the spread that routing adds, since clock nets detour round the spine's centre; the balance on global routes lines the groups up at about 260 ps more latency. A tree whose trunk and branches avoid the congested centre, or routed first, is the open fix.
 - The top's timing. In the second pass the first ECO round left setup -51.0 ps at SS on 2 endpoints (`input_stage.head_const` to `sequencer.ack`, launched from a gated branch 105 ps after the capture branch once the ECO had balanced the clock), hold -8.6 ps at FF and 45 pins over the slew limit (runs/bcu_top-signoff-3.txt). The third pass's tree step no longer shows that path among its worst.
 - ECO routing. The first ECO round's detailed routing took 99 minutes, as long as the first routing, since the router's first two iterations go over the whole die. An incremental ECO routing is being worked on and has not landed.
