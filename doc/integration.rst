@@ -32,15 +32,16 @@ the stream registers, 6 um channels between tiles, 1.5 um at the north and south
 =======================================  ==========================================  ====================
 Quantity                                 Value                                       Source
 =======================================  ==========================================  ====================
-tile                                     95.094 by 63.450 um                         pass 2, tile route 1
-top (die)                                822.752 by 189.900 um, 156,240.6 um2        pass 2, top final 2
+tile                                     93.150 by 62.100 um, 5,784.6 um2            pass 3, tile route 2
+top (die)                                807.200 by 187.200 um, 151,107.8 um2        pass 3, top route 3
+top (die), pass 2                        822.752 by 189.900 um, 156,240.6 um2        pass 2, top final 2
 top (core)                               1.08 um inside the die on every side        floorplan
 die area goal                            at most 154,100 um2                         top limits
 =======================================  ==========================================  ====================
 
-Pass 2 misses the area goal by 2,140.6 um2, since its tile is larger than planned. With the tile of the
-current pass (93.15 by 62.1 um as its configuration sizes it) the same formulas give about 807.2 by
-187.2 um (151,108 um2). That is an expectation, not a result.
+Pass 2 missed the area goal by 2,140.6 um2, since its tile was larger than planned. The third pass's tile
+is 93.15 by 62.1 um (signed off, runs/bcu_tile-signoff-3.txt), and the third pass's top on it is 807.2 by
+187.2 um (151,108 um2), routed but not yet signed off (runs/bcu_top-route-5.rst).
 
 Inside, the south row holds tiles 0 to 7 from west to east in R0, and the north row tiles 8 to 15 from east
 to west in R180, on either side of the spine. The four SRAMs sit at the spine's centre as two pairs
@@ -114,7 +115,7 @@ drop in the chip's grid above the M9 pins comes on top of it.
 ======  =============================  =======================  ===========================
 Level   Drop (VDD, VSS)                Power                    Run
 ======  =============================  =======================  ===========================
-tile    0.19% (1.36 mV)                4.90 mW                  pass 2, tile route 1
+tile    0.20% (1.39 mV)                4.88 mW                  pass 3, tile route 2
 top     0.88%, 0.88% (6.15, 6.14 mV)   131 mW, 110 mW of it in  pass 2, top final 2
                                        the tiles and SRAMs
 ======  =============================  =======================  ===========================
