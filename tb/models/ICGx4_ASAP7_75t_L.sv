@@ -1,4 +1,4 @@
-// Behavioural model of the kit's ICGx4_ASAP7_75t_L clock gate
+// Behavioural model of the kit's ICGx4_ASAP7_75t_L clock gate, which behaves as the ICGx1
 
 module ICGx4_ASAP7_75t_L (
   input  logic CLK,
@@ -7,15 +7,6 @@ module ICGx4_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latch;
-
-  // Transparent while the clock is low
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L gate (.CLK, .ENA, .SE, .GCLK);
 
 endmodule
