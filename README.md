@@ -88,7 +88,7 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 - The third pass's top is routed but not yet through its ECO rounds. On its extracted wires, in the flow's mode, setup misses by 95.6 ps at SS (the spine registers beside tiles 0 and 15, and `sequencer.ack`) and hold by 94.4 ps at FF (`quarter[2].registers.factor`), and slew reaches 722.7 ps on placement buffers (runs/bcu_top-route-5.rst). It was routed on the tile's estimated LEF, whose obstructions differ from the routed tile's by 0.73 um at the lower edge (signoff/pending). Its ECO stage on the routed tile's views, finish, whole sign-off, flat timing and final checks are still to run.
 - The top's clock on routed wires. The wire model fitted to the extracted routed top did not take away the spread that routing adds, since clock nets detour round the spine's centre; the balance on global routes lines the groups up at about 260 ps more latency. A tree whose trunk and branches avoid the congested centre, or routed first, is the open fix.
 - The top's timing. In the second pass the first ECO round left setup -51.0 ps at SS on 2 endpoints (`input_stage.head_const` to `sequencer.ack`, launched from a gated branch 105 ps after the capture branch once the ECO had balanced the clock), hold -8.6 ps at FF and 45 pins over the slew limit (runs/bcu_top-signoff-3.txt). The third pass's tree step no longer shows that path among its worst.
-- ECO routing. The first ECO round's detailed routing took 99 minutes, as long as the first routing, since the router's first two iterations go over the whole die. An incremental ECO routing is being worked on and has not landed.
+- ECO routing. The first ECO round's detailed routing took 99 minutes, as long as the first routing, since the router's first two iterations go over the whole die. A trial that held the untouched nets as special wiring cut the first iteration from 45 to 33 minutes but stalled at 289 markers, so it is not in the flow (runs/eco_route-1.rst).
 - Clock-pin slew on the routed top (152.2 ps at TT on 90 pins in the second pass). The third pass moves leaf buffers that end far from their registers and gives each tile pin its own buffer; its routed figure is not measured yet.
 - Flat timing of the whole unit exists only for the second pass (setup -76.1 ps at SS, hold -83.7 ps at FF, build/checks/flat/flat_timing.txt, runs/bcu_top-route-4.rst).
 - The top has no row in `runs/signoff.csv` yet, so sign-off's record check fails.
