@@ -153,10 +153,7 @@ $(call results,bcu_top)/5_1_grt.odb: $(call results,bcu_top)/4_cts.odb
 # paths, with the clock balance on the extracted wires and the slew and capacitance repair that the top's
 # global routing stage leaves out, and then the shift mode, which alone times the resets' removal (the
 # resets have no hold requirement outside it)
-# The first round's routing stopped once on a pin of the scan enable's net that had lost its access points
-# (DRT-1231, runs/bcu_top-route-4.rst), so that net is routed again from the start.
 $(call results,bcu_top)/5_4_eco_flow.odb: $(call results,bcu_top)/5_3_fillcell.odb
-	export ECO_REROUTE_PINS='slot\[15\].port.result\[21\]$$_DFF_P_/SE'; \
 	$(call eco,bcu_top,flow,5_3_fillcell,5_4_eco_flow,repair_design,flow/bcu_top/eco_pre_repair.tcl)
 
 $(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_4_eco_flow.odb
