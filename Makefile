@@ -34,9 +34,10 @@ check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-route tile-final tile-views tile-picture
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-write-views top-picture tile-place-views tile-cts-views test
 
-# The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode,
+# in build/handoff (below)
 .PHONY: all
-all: tile-views top-views
+all: handoff
 
 # Tile
 tile-synth:
@@ -190,6 +191,35 @@ top-write-views:
 	cp $(call results,bcu_top)/6_final.spef $(BUILD)/views/top/bcu_top.spef
 	cp $(call results,bcu_top)/6_final.sdc $(BUILD)/views/top/bcu_top.sdc
 	cp $(call results,bcu_top)/6_final.gds $(BUILD)/views/top/bcu_top.gds
+
+# The SDC of one mode of a routed level, as sign-off reads it, with the port budgets worked out (mode_sdc.tcl)
+mode_sdc = HANDOFF_MODE=$(2) $(call orfs,$(1)) CORNERS=slow VIEWS_DIR=$(call results,$(1)) \
+	VIEWS_SDC=$(CURDIR)/flow/$(1)/$(1).sdc run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl \
+	RUN_LOG_NAME_STEM=mode_sdc_$(2)
+
+# The hand-off: both levels' views and the SDC of each mode, with a manifest for each level, in build/handoff.
+# handoff-write copies what the final databases and their views hold now, without running their stages.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN ?= make handoff-write on the build of commit $(shell git rev-parse --short HEAD 2>/dev/null)
+.PHONY: handoff handoff-write
+handoff: tile-views top-views
+	$(MAKE) --no-print-directory handoff-write
+
+handoff-write:
+	$(call mode_sdc,bcu_tile,func)
+	$(call mode_sdc,bcu_tile,shift)
+	$(call mode_sdc,bcu_top,func)
+	$(call mode_sdc,bcu_top,shift)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/bcu_tile $(HANDOFF)/bcu_top
+	cd $(BUILD)/views && cp bcu_tile_ss.lib bcu_tile_tt.lib bcu_tile_ff.lib bcu_tile.lef bcu_tile.v bcu_tile.spef \
+		bcu_tile.gds $(HANDOFF)/bcu_tile/
+	cd $(BUILD)/views/top && cp bcu_top_ss.lib bcu_top_tt.lib bcu_top_ff.lib bcu_top.lef bcu_top.v bcu_top.spef \
+		bcu_top.gds $(HANDOFF)/bcu_top/
+	cp $(call results,bcu_tile)/bcu_tile_func.sdc $(call results,bcu_tile)/bcu_tile_shift.sdc $(HANDOFF)/bcu_tile/
+	cp $(call results,bcu_top)/bcu_top_func.sdc $(call results,bcu_top)/bcu_top_shift.sdc $(HANDOFF)/bcu_top/
+	python3 scripts/manifest.py $(HANDOFF)/bcu_tile bcu_tile --run '$(HANDOFF_RUN)'
+	python3 scripts/manifest.py $(HANDOFF)/bcu_top bcu_top --run '$(HANDOFF_RUN)'
 
 # Any stage target of the flow itself, such as tile-orfs-clean_place or top-orfs-do-3_5_place_dp
 tile-orfs-%:

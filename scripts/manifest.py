@@ -12,7 +12,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 NAME = "MANIFEST.rst"
 
-# The files that make tile-views and make top-write-views copy into a views folder
+# The files that make handoff-write copies into a level's hand-off folder
 VIEWS = [
     ("{design}_ss.lib", "Liberty timing model, slow corner"),
     ("{design}_tt.lib", "Liberty timing model, typical corner"),
@@ -20,7 +20,8 @@ VIEWS = [
     ("{design}.lef", "abstract LEF: outline, pins and obstructions"),
     ("{design}.v", "routed netlist"),
     ("{design}.spef", "parasitics extracted from the routed layout"),
-    ("{design}.sdc", "constraints as the flow wrote them at its final stage"),
+    ("{design}_func.sdc", "constraints of the functional mode, as sign-off reads them, port budgets worked out"),
+    ("{design}_shift.sdc", "constraints of the shift mode, as sign-off reads them, port budgets worked out"),
     ("{design}.gds", "layout"),
 ]
 
@@ -121,7 +122,7 @@ def manifest(folder, design, run):
 
 def main():
     parser = argparse.ArgumentParser(description="Write MANIFEST.rst for one level's hand-off views.")
-    parser.add_argument("folder", type=pathlib.Path, help="views folder, such as build/views or build/views/top")
+    parser.add_argument("folder", type=pathlib.Path, help="hand-off folder of a level, such as build/handoff/bcu_tile")
     parser.add_argument("design", help="the level's design name, bcu_tile or bcu_top")
     parser.add_argument("--run", required=True, help="the run that made the views, as runs/index.rst names it")
     parser.add_argument("--output", type=pathlib.Path, help="folder for MANIFEST.rst (default: the views folder)")

@@ -223,4 +223,89 @@ foreach {side word} {max setup min hold} {
     sta::report_path_ends $ends
 }
 
+# Each copy's accumulate loop at SS, from its registers back to themselves (LOOP_REGISTERS of the tile's
+# configuration). In the shift mode the scan enable selects the scan input, so the loop's D pins may not be
+# timed there, and the line then says so.
+if {$corner eq "slow"} {
+    set loop_pattern accumulate.accumulator*
+    set worst_loop {}
+    foreach instance $tiles {
+        set copy [get_full_name $instance]
+        current_instance $instance
+        set loop [get_cells -quiet $loop_pattern]
+        current_instance
+        if {![llength $loop]} {
+            item 0 "$label: copy $copy has no register named $loop_pattern"
+            continue
+        }
+        set ends [find_timing_paths -from $loop -to $loop -path_delay max -sort_by_slack]
+        if {![llength $ends]} {
+            if {$mode eq "shift"} {
+                item 1 "$label: copy $copy, accumulate loop ([llength $loop] registers) not timed, since the scan enable selects the scan input"
+            } else {
+                item 0 "$label: copy $copy, no path from its accumulate loop back to itself"
+            }
+            continue
+        }
+        set end [lindex $ends 0]
+        set slack [sta::time_sta_ui [$end slack]]
+        item [expr {$slack >= 0}] [format "%s: copy %s, accumulate loop (%d registers) worst slack %.1f ps, ending at %s" \
+            $label $copy [llength $loop] $slack [get_full_name [$end pin]]]
+        if {![llength $worst_loop] || $slack < [lindex $worst_loop 0]} {
+            set worst_loop [list $slack $loop]
+        }
+    }
+    if {[llength $worst_loop]} {
+        puts "Worst accumulate loop path of all copies, $label:"
+        report_checks -from [lindex $worst_loop 1] -to [lindex $worst_loop 1] -path_delay max \
+            -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+    }
+}
+
+# SLVT share of each copy's standard cells and of the top's own, from the flat netlist, with the macros and
+# the physical-only cells left out as the final check leaves them out (taps, fill, decaps)
+if {$corner eq "slow" && $mode eq "func"} {
+    set skipped [list $tile_module fakeram* TAPCELL* FILLER* DECAP*]
+    set in_tiles 0
+    set slvt_in_tiles 0
+    foreach instance [concat $tiles [list {}]] {
+        if {$instance eq ""} {
+            set cells [get_cells -hierarchical *]
+            set copy "top, outside the tiles"
+        } else {
+            current_instance $instance
+            set cells [get_cells -hierarchical *]
+            current_instance
+            set copy "copy [get_full_name $instance]"
+        }
+        set count 0
+        set slvt 0
+        foreach cell $cells {
+            set ref [get_property $cell ref_name]
+            set skip 0
+            foreach pattern $skipped {
+                if {[string match $pattern $ref]} {
+                    set skip 1
+                }
+            }
+            if {$skip} continue
+            incr count
+            if {[string match *_ASAP7_75t_SL $ref]} {
+                incr slvt
+            }
+        }
+        # The whole unit's count less the copies' is the top's own
+        if {$instance eq ""} {
+            set count [expr {$count - $in_tiles}]
+            set slvt [expr {$slvt - $slvt_in_tiles}]
+        } else {
+            incr in_tiles $count
+            incr slvt_in_tiles $slvt
+        }
+        set share [expr {$count ? 100.0 * $slvt / $count : 100.0}]
+        item [expr {$count > 0 && $share <= 25.0}] \
+            [format "%s: %s, SLVT share %d of %d standard cells, %.1f%% (at most 25%%)" $label $copy $slvt $count $share]
+    }
+}
+
 end_session $report [list $mode $corner]

@@ -12,6 +12,16 @@ read_db $::env(RESULTS_DIR)/$input.odb
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+# A net named like an instance takes a suffix, since the SPEF's node names (net:number) would read as that
+# instance's pins: the third pass's top had 480 such nets from its static trees, whose parasitics the timer
+# then left unread (STA-1652). The ECO names them so too.
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        puts "extract: net $name renamed, since an instance has its name"
+    }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_extract.odb
 
 define_process_corner -ext_model_index 0 X
