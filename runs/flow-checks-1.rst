@@ -30,3 +30,26 @@ and after the clock tree.
 In shift mode, OpenSTA gives no clock edge to the registers behind a clock gate whose test enable is held at
 1, so their pins show as unconstrained (2,602 in the tile). The check excuses exactly those pins, the ones
 that such a register drives and the ports behind it, and prints their count. Sign-off times them.
+
+Third-pass additions
+--------------------
+
+Three checks added in the third pass were each fed one bad input (commit 9016101 and the commit before it):
+
+=================================================  ==========================================================
+Bad input                                          What the check printed
+=================================================  ==========================================================
+the tile's LEF with one ``clk`` pin rectangle      ``tile_abstract: pin clk differs: M5 46200 61860 46104
+moved (``46.08`` made ``46.2``), for the top's     62100 not in the database's abstract`` and the stage's
+abstract update ahead of its ECO                   error ``1 pin shapes differ``
+flat timing on a tile netlist with the             ``FAIL  func at SS: copy slot[0].tile has no register
+accumulators renamed and every cell made SLVT      named accumulate.accumulator*`` and ``FAIL  func at SS:
+(one session, ``func`` at SS)                      copy slot[0].tile, SLVT share 24815 of 24815 standard
+                                                   cells, 100.0% (at most 25%)``
+the hand-off manifest on an empty folder           ``manifest: FAIL /tmp/mf/bcu_tile_ss.lib: missing``
+=================================================  ==========================================================
+
+On the good inputs (the third pass's tile and the second pass's top, a trial) flat timing gave each of the 16
+copies an accumulate loop slack of +353.6 ps at SS in the functional mode and +9,353.6 ps in the shift mode
+(10 ns), and an SLVT share of 3,358 of 24,815 standard cells (13.5%); the top outside the tiles had 2,408 of
+46,030 (5.2%).
