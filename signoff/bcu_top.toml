@@ -1,4 +1,4 @@
-include = "signoff/bcu_top.limits.toml"
+include = ["signoff/bcu_top.limits.toml", "signoff/bcu_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
