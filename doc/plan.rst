@@ -427,11 +427,12 @@ top         M1 and M2 rails and M5 straps in the spine as in the tile, M6 straps
             5.4 um pitch over the whole outline that land on the tiles' M5 straps, M7 straps
             0.544 um wide at 10.8 um, M8 and M9 straps 1.6 um wide at 21.6 um
 SRAMs       their M4 supply pins joined to the M5 straps above them, inside the 2 um halo
-feed        the die's grid above M9 lands on every M9 strap, and the M9 straps are the top's
-            supply pins
+feed        the M9 straps are the top's supply pins, and the chip's bumps land on them: we assume
+            a bump on every second strap pair, VDD and VSS alternating, so 43.2 um apart on each
+            rail in x, in rows 46.8 um apart in y (76 bumps a rail on the third pass's die)
 ==========  =========================================================================================
 
-We estimate the unit's power at about 270 mW (16 tiles at about 13 mW, the top's logic at about 40 mW and four SRAMs at 5 mW), or about 0.39 A at 0.7 V over 0.131 mm^2. Within a tile no cell is more than 2.7 um of rail from a strap of each supply, and the top's M6 straps feed each M5 strap every 5.4 um, so the tile's drop stays far below 7 mV. In the top the current spreads from every M9 strap over 21.6 um of M8 and down through M7 and M6 at 10.8 and 5.4 um, which keeps the lateral paths short. These figures are estimates. The sign-off drop analysis, at the power of the testbench's workload with 5 mW for each SRAM, gives the real ones.
+We estimate the unit's power at about 270 mW (16 tiles at about 13 mW, the top's logic at about 40 mW and four SRAMs at 5 mW), or about 0.39 A at 0.7 V over 0.131 mm^2. Within a tile no cell is more than 2.7 um of rail from a strap of each supply, and the top's M6 straps feed each M5 strap every 5.4 um, so the tile's drop stays far below 7 mV. In the top the current spreads from every M9 strap over 21.6 um of M8 and down through M7 and M6 at 10.8 and 5.4 um, which keeps the lateral paths short. These figures are estimates. The sign-off drop analysis, at the power of the testbench's workload with 5 mW for each SRAM and fed at the assumed bumps (``scripts/bumps.py`` writes their feed points, three on each bump's strap, into ``signoff/bcu_top.bumps.toml``), gives the real ones; on the second pass's top it read 1.55% at the bumps against 0.88% fed over every strap (runs/bcu_top-ir-1.rst).
 
 Clocking
 ~~~~~~~~
