@@ -32,7 +32,7 @@ check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if
 	RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check_$(basename $(2))_$(3)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-route tile-final tile-views tile-picture
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-write-views top-picture tile-place-views tile-cts-views test
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-write-views top-picture top-write-picture tile-place-views tile-cts-views test
 
 # The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode,
 # in build/handoff (below)
@@ -168,6 +168,10 @@ top-final: top-route
 # Layout picture of the routed top: tile and SRAM outlines with their names, the spine with its edge stages
 # (the fences' widths, TOP_INPUT_FENCE and TOP_OUTPUT_FENCE), the pins and the clock trunk's wires
 top-picture: top-final
+	$(MAKE) --no-print-directory top-write-picture
+
+# The picture of the top's final DEF as it stands, without its stages
+top-write-picture:
 	klayout -zz -r flow/common/picture.py -rd def=$(call results,bcu_top)/6_final.def \
 		-rd lefs=$(tile_lefs):$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef:$(BUILD)/views/bcu_tile.lef \
 		-rd layers=OUTLINE -rd trunk=clk_trunk:ring_clk_trunk -rd stages=30:50 \

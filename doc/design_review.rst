@@ -3,6 +3,8 @@ Lagan-BCU design review
 
 The plan was reviewed before design work by engineers who had no part in it and had only the requirements and the plan. They worked concrete cases through it step by step and reported only faults that they could show with a failing case. The plan was then fixed as below. A second review of the fixed plan found five more faults (S1 to S5), which were fixed in the same way.
 
+Row P16 was found later, while the top's drop analysis was set up, and is handled the same way.
+
 Each row names the run of the top-level testbench that covers it (selected with ``+test=NAME``) or the check of the flow.
 
 .. list-table::
@@ -175,3 +177,8 @@ The first placement of the top showed a fault of the plan's input and output han
      - minor
      - The port budget table notes it. The placed top meets both.
      - the top's placement run 10 (setup +100.9 ps at SS) and its sign-off run, not yet run
+   * - P16
+     - The plan fed the top's grid over every M9 strap along its whole length, which gave the drop analysis a supply that no chip has: a chip's supply comes down at bumps, and the drop between them was never seen (0.88% in the second pass).
+     - moderate
+     - The plan now assumes a bump array, 76 bumps on each rail, 43.2 um apart in x and 46.8 um in y, and the top's sign-off feeds the grid at those points (``scripts/bumps.py``). The integration notes give the assumption, so that the chip team can check it against its bump map.
+     - the trial on the second pass's top: 1.55% at the bumps, within the 2% share (runs/bcu_top-ir-1.rst); the third pass's whole sign-off run

@@ -56,41 +56,46 @@ Pins
 ----
 
 Every signal pin sits on the die edge. The table gives each group's edge, layer and extent, as centres in um
-along the edge from the south-west corner. The positions are those of pass 2 (the DEF of ``bcu_top final
-3``; the LEF written from the first pass has the same pins, since both passes start from placement run 10).
-Pins are 24 nm wide and 84 nm deep, and the two clock pins 240 nm deep.
+along the edge from the south-west corner, read from the third pass's routed top (``bcu_top route 3``; the
+ECO rounds move no pin). Pins are 24 nm wide and 84 nm deep, and the two clock pins 240 nm deep.
 
 =============================================  =====  =====  =====  ==========================================
-Pins                                           Count  Edge   Layer  Position (pass 2)
+Pins                                           Count  Edge   Layer  Position (pass 3)
 =============================================  =====  =====  =====  ==========================================
-``in_data[255:0]``, ``in_addr[6:0]``           263    west   M4     y = 80.268 to 105.708
-``in_const``, ``in_ready``, ``in_valid``       3      west   M4     y = 94.860, 94.956, 95.052
-``out_data[511:0]``                            512    east   M4     y = 73.356 to 122.604
-``out_ready``, ``out_valid``                   2      east   M4     y = 94.860, 94.956
-``clk``                                        1      south  M5     x = 410.412
-``ring_clk``                                   1      south  M5     x = 412.332
-``ring_rst_n``, ``test_mode``, ``rst_n``       3      south  M5     x = 411.276, 411.372, 411.468
-``scan_en``                                    1      south  M5     x = 360.876
-``ring_in_*``, ``ring_out_*``                  98     south  M5     x = 94.572 to 105.036
-``scan_in[11:0]``, ``scan_out[11:0]``          24     south  M5     x = 0.780 to 95.724
-``scan_in``, ``scan_out`` of tile i            8      south  M5     under the tile's column, see below
-``VDD``, ``VSS``                               2x38   top    M9     straps, see Supply
+``in_data[255:0]``                             190    west   M4     y = 85.212 to 103.644
+``in_data[255:0]`` (the rest)                  66     west   M6     y = 89.424 to 97.744
+``in_const``, ``in_ready``, ``in_valid``       3      west   M4     y = 93.468, 93.564, 93.660
+``in_addr[6:0]``                               7      west   M4     y = 103.740 to 104.316
+``out_data[511:0]``                            314    east   M4     y = 80.316 to 110.364
+``out_data[511:0]`` (the rest)                 198    east   M6     y = 84.816 to 110.288
+``out_ready``, ``out_valid``                   2      east   M6     y = 93.520, 93.648
+``clk``                                        1      south  M5     x = 402.636
+``ring_clk``                                   1      south  M5     x = 404.556
+``ring_rst_n``, ``test_mode``, ``rst_n``       3      south  M7     x = 403.408, 403.536, 403.664
+``scan_en``                                    1      south  M7     x = 354.128
+``ring_in_*``                                  49     south  M7     x = 89.168 to 103.120
+``ring_out_*``                                 49     south  M7     x = 90.832 to 96.976
+``scan_in[11:0]``                              12     south  M7     x = 0.976 to 2.384
+``scan_out[11:0]``                             12     south  M7     x = 89.296 to 90.704
+``scan_in``, ``scan_out`` of tile i            8      south  M7     under the tile's column, see below
+``VDD``, ``VSS``                               37, 38 top    M9     straps, see Supply
 =============================================  =====  =====  =====  ==========================================
 
 The rules behind the positions hold for any tile size. The input stream lies within the spine's height on
-the west edge, and the output stream on the east edge, each with its handshake pins together. ``clk`` and
-``ring_clk`` sit 0.96 um either side of the centre of the channel between tiles 3 and 4. The resets,
-``test_mode`` and ``scan_en`` lie within half a tile pitch of that point. The ring and the top's own twelve
-scan chains lie under tile 0. Tile i's four chains lie under its column c (c = i for i < 8, and 15 - i
-otherwise), which in pass 2 puts them between x = 56.8 + 101.1 c and 58.3 + 101.1 c um.
+the west edge, and the output stream on the east edge, each with its handshake pins together; the west and
+east pins are on M4 and M6, the south pins on M7 and the two clocks on M5. ``clk`` and ``ring_clk`` sit
+0.96 um either side of the centre of the channel between tiles 3 and 4. The resets and ``test_mode`` lie
+beside them, and ``scan_en`` within half a tile pitch of that point. The ring and the top's own twelve scan
+chains lie under tile 0. Tile i's four chains lie under its column c (c = i for i < 8, and 15 - i
+otherwise), between x = 55.6 and 751.6 um over the eight columns (pass 3).
 
 Supply and power grid
 ---------------------
 
-``VDD`` and ``VSS`` are pins on M9 only. Each net has 38 vertical straps, 1.6 um wide, from y = 1.071 to
-188.739 um, repeating every 21.6 um. The first ``VSS`` strap starts at x = 4.28 um and the first ``VDD``
-strap at 6.28 um, and the last ones at 803.48 and 805.48 um (pass 2; the count and the last positions follow
-the width). The chip's supply has to come down onto these straps from above M9.
+``VDD`` and ``VSS`` are pins on M9 only. ``VDD`` has 37 vertical straps and ``VSS`` 38, 1.6 um wide, from
+y = 1.071 to 186.039 um, repeating every 21.6 um. The first ``VSS`` strap starts at x = 4.28 um and the first
+``VDD`` strap at 6.28 um, and the last ones at 803.48 and 783.88 um (pass 3). The chip's supply has to come
+down onto these straps through bumps (below).
 
 Inside the macro the grid is:
 
@@ -253,9 +258,13 @@ the top's own budgets and need nothing from the chip.
 Timing views
 ------------
 
-``make tile-views`` and ``make top-write-views`` write each level's views into ``build/views`` and
-``build/views/top``. The tile's ``bcu_tile_ss.lib``, ``bcu_tile_tt.lib`` and ``bcu_tile_ff.lib`` are made in
-the same way from the standard cells' libraries of each corner. The top's are:
+``make handoff`` builds both levels to their final databases and writes their views, one folder a level in
+``build/handoff``; ``make handoff-write`` writes the folders again from the databases as they stand. Each
+folder holds the Liberty views at SS, TT and FF, the abstract LEF, the routed netlist, the SPEF, the GDS, the
+SDC of each mode (``_func.sdc`` and ``_shift.sdc``) and a ``MANIFEST.rst`` that lists every file with its
+size, SHA-256 sum, the commit and the run that made it (``scripts/manifest.py``). The top's sign-off reads
+the tile's views from ``build/views``, the same files as ``build/handoff/bcu_tile``. The tile's Liberty views
+are made from the standard cells' libraries of each corner. The top's are:
 
 =====================  =========  ======================================================  ================
 File                   Corner     Libraries                                               Conditions
@@ -274,21 +283,21 @@ The SDC is read in its flow mode, in which paths from ``scan_en`` (and in the to
 false and the scan paths are timed at the functional period, so there is no separate view of the ``shift``
 mode. The derates are those of sign-off, 5% early and late on cells and wires and 10% on the SRAM.
 
-Beside the Liberty views are the abstract LEF, the routed netlist, the SPEF, the GDS and the SDC that the
-flow wrote at its final stage. That SDC is the flow's mode with the BUFx4 drivers on the clocks and with
-every port delay referenced to a register clock pin near the mean arrival. It documents the macro's own
-constraints, and is not meant for writing new views. ``scripts/manifest.py`` lists each folder's files in a
-``MANIFEST.rst`` with their sizes, SHA-256 sums, the commit and the run that made them.
+Each mode's SDC is written by ``write_sdc`` (``flow/common/mode_sdc.tcl``) after the level's own SDC has
+been read in that mode on the final database and its parasitics at SS, so its port delays are the numbers
+that sign-off times, each referenced to a register clock pin near the mean arrival, with the BUFx4 drivers
+on the clocks and the 5 fF loads. These SDCs document the macro's constraints; they are not meant for
+writing new views, which need the clocks without a driving cell.
 
 Sign-off itself times the flat layout of each level in two modes, ``func`` and ``shift``, at SS, TT and FF,
 with each mode and corner in a session of its own, on freshly extracted parasitics and with the drivers and
 loads above on every port, clocks included. The specification requires setup at SS and hold at SS and FF.
 
-The tile's views are from ``bcu_tile route 1`` (pass 2). At SS its view gives ``clk`` an insertion of 173.6 to
-202.1 ps for a rising edge, against 192 to 245 ps in the tile's own timing with the BUFx4 on its clock
-(runs/bcu_tile-route-1.rst). The top's views have not been written from a pass 2 database. The views kept
-with pass 2 come from the first pass's final database (``bcu_top final 1``), so ``make top-write-views`` has
-to run again on the database that is handed off.
+The tile's views are from its final database of the third pass (``bcu_tile route 2``), each corner in a
+session of its own. For a rising edge their clock tree arcs give ``clk`` an insertion of 152.9 to 202.4 ps at
+SS and 98.6 to 132.6 ps at FF, and ``ring_clk`` 160.7 to 198.0 ps at SS and 101.5 to 129.4 ps at FF. The
+top's views are written from its final database by ``make top-write-views`` (figures below, under the top's
+final run).
 
 Scan and test mode
 ------------------
