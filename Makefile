@@ -154,7 +154,12 @@ $(call results,bcu_top)/5_1_grt.odb: $(call results,bcu_top)/4_cts.odb
 # paths, with the clock balance on the extracted wires and the slew and capacitance repair that the top's
 # global routing stage leaves out, and then the shift mode, which alone times the resets' removal (the
 # resets have no hold requirement outside it)
+# The first round also brings the tile's abstract up to its final LEF (tile_abstract.tcl), for a top placed and
+# routed on the tile's estimated views. The third pass's first try stopped once in its third routing
+# iteration on a pin that had lost its access points (DRT-1231), so that pin's net is routed from the start.
 $(call results,bcu_top)/5_4_eco_flow.odb: $(call results,bcu_top)/5_3_fillcell.odb
+	export ECO_PRE_GRT_TCL=$(CURDIR)/flow/bcu_top/tile_abstract.tcl; \
+	export ECO_REROUTE_PINS='slot\[0\].port.result\[4\]$$_DFF_P_/D'; \
 	$(call eco,bcu_top,flow,5_3_fillcell,5_4_eco_flow,repair_design,flow/bcu_top/eco_pre_repair.tcl)
 
 $(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_4_eco_flow.odb

@@ -1,8 +1,5 @@
 # The top's edits ahead of the ECO's repair
 
-# The tile's final abstract, where the top was routed on its estimated one
-source [file join [file dirname [info script]] tile_abstract.tcl]
-
 # Static trees open for the repair. The placement built them dont_touch, and a tree step that kept them so
 # joined the clock gates' copies to a test-enable leaf in another column (1,853 ps of slew at SS on the
 # global routes of the third pass).

@@ -4,8 +4,15 @@
 # final LEF can differ from it only where the routed tile's shapes reach beyond the estimate, which the
 # obstructions show: the third pass's estimate obstructed M1 to M5 from 1.057 um above the tile's lower
 # edge, the routed tile from 0.325 um. Here every obstruction of the final LEF that the database's abstract
-# lacks is added to the master, so that the ECO's detailed routing sees it and moves any top wire out of it.
-# The pins must agree as they are, since the top's wires end on them; a pin that differs stops the stage.
+# lacks is added to the master, ahead of the ECO's incremental global routing, so that the router's grid
+# has the obstructions too. The pins must agree as they are, since the top's wires end on them; a pin that
+# differs stops the stage.
+#
+# The top's nets with wires in the strips that the final abstract blocks, or within 0.1 um of them, are listed
+# in ::eco_abstract_nets, and the ECO routes them again from global routing. Left with their wires, the
+# detailed router met them as shorts that it could not take out in the guides it had: 536 markers from its
+# fifth to its tenth iteration in the third pass's first try, under tile 0 at the die's south edge, where the
+# ring and scan nets run from their pins to the tiles.
 
 proc tile_abstract_lef {} {
   foreach path $::env(ADDITIONAL_LEFS) {
@@ -114,6 +121,130 @@ proc tile_abstract_sync {} {
     incr added
   }
   puts "tile_abstract: [dict size $pins] pins agree with [file tail $path]; $added obstructions added, [llength $have] were there"
+
+  # The newly blocked strips in the master's coordinates: each new box less the old boxes of its layer that
+  # lie inside it
+  set strips {}
+  foreach box $obs {
+    if {$box in $have} continue
+    set pieces [list [lrange $box 1 4]]
+    foreach old $have {
+      if {[lindex $old 0] ne [lindex $box 0]} continue
+      set next {}
+      foreach piece $pieces {
+        set next [concat $next [tile_abstract_subtract $piece [lrange $old 1 4]]]
+      }
+      set pieces $next
+    }
+    foreach piece $pieces {
+      lappend strips [list [lindex $box 0] {*}$piece]
+    }
+  }
+  set ::eco_abstract_nets [tile_abstract_nets $master $strips [expr {round(0.1 * $dbu)}]]
+  puts "tile_abstract: [llength $strips] newly blocked strips; [llength $::eco_abstract_nets] top nets have wires in them or within 0.1 um"
+}
+
+# A rectangle less another, as up to four rectangles
+proc tile_abstract_subtract {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {$bx1 >= $ax2 || $bx2 <= $ax1 || $by1 >= $ay2 || $by2 <= $ay1} {
+    return [list $a]
+  }
+  set out {}
+  if {$by1 > $ay1} { lappend out [list $ax1 $ay1 $ax2 $by1] }
+  if {$by2 < $ay2} { lappend out [list $ax1 $by2 $ax2 $ay2] }
+  set y1 [expr {max($ay1, $by1)}]
+  set y2 [expr {min($ay2, $by2)}]
+  if {$bx1 > $ax1} { lappend out [list $ax1 $y1 $bx1 $y2] }
+  if {$bx2 < $ax2} { lappend out [list $bx2 $y1 $ax2 $y2] }
+  return $out
+}
+
+# A master rectangle placed with an instance's orientation, from the corner of its bounding box
+proc tile_abstract_place {inst rect} {
+  lassign $rect x1 y1 x2 y2
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  switch -- [$inst getOrient] {
+    R0 { return [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]] }
+    MX { return [list [expr {$x0 + $x1}] [expr {$y0 + $h - $y2}] [expr {$x0 + $x2}] [expr {$y0 + $h - $y1}]] }
+    MY { return [list [expr {$x0 + $w - $x2}] [expr {$y0 + $y1}] [expr {$x0 + $w - $x1}] [expr {$y0 + $y2}]] }
+    R180 { return [list [expr {$x0 + $w - $x2}] [expr {$y0 + $h - $y2}] [expr {$x0 + $w - $x1}] [expr {$y0 + $h - $y1}]] }
+    default { error "tile_abstract: [$inst getName] in [$inst getOrient], which the strips do not handle" }
+  }
+}
+
+# Signal nets with a wire or via shape in a strip of its layer, grown by margin, over every copy of the master
+proc tile_abstract_nets {master strips margin} {
+  set block [ord::get_db_block]
+  set detour [expr {10 * [$block getDbUnitsPerMicron]}]
+  set zones {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    foreach strip $strips {
+      lassign [tile_abstract_place $inst [lrange $strip 1 4]] x1 y1 x2 y2
+      lappend zones [list [lindex $strip 0] [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+        [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    # Candidates by the box of the net's terminals, grown by 10 um for detours; the shapes decide
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} continue
+    set bx1 [expr {[tcl::mathfunc::min {*}$xs] - $detour}]
+    set bx2 [expr {[tcl::mathfunc::max {*}$xs] + $detour}]
+    set by1 [expr {[tcl::mathfunc::min {*}$ys] - $detour}]
+    set by2 [expr {[tcl::mathfunc::max {*}$ys] + $detour}]
+    set near {}
+    foreach zone $zones {
+      lassign $zone layer x1 y1 x2 y2
+      if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
+        lappend near $zone
+      }
+    }
+    if {![llength $near]} continue
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $shape]} {
+        set s [odb::dbWirePathShape_shape_get $shape]
+        set layers [list [[odb::dbWirePathShape_layer_get $shape] getName]]
+        if {[$s isVia]} {
+          set via [expr {[$s getTechVia] ne "NULL" ? [$s getTechVia] : [$s getVia]}]
+          set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        }
+        foreach zone $near {
+          lassign $zone layer x1 y1 x2 y2
+          if {$layer in $layers && [$s xMin] < $x2 && [$s xMax] > $x1 && [$s yMin] < $y2 && [$s yMax] > $y1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
 }
 
 tile_abstract_sync

@@ -70,7 +70,32 @@ if {$repair} {
     eco_read_spef
     puts "ECO: placement estimates under the extracted parasitics"
     eco_report
+    # A level's edits of the database ahead of the incremental global routing, such as the top's update of the
+    # tile's abstract; the nets that it lists in ::eco_abstract_nets are routed again from global routing
+    set ::eco_abstract_nets {}
+    if {[info exists ::env(ECO_PRE_GRT_TCL)] && $::env(ECO_PRE_GRT_TCL) ne ""} {
+        source $::env(ECO_PRE_GRT_TCL)
+    }
     global_route -start_incremental
+    # Each listed net loses its wires and has one pin connected again, which marks it for the incremental
+    # global routing: its old guides ran where the router may no longer go
+    foreach name $::eco_abstract_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: no net $name to route again"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            set dont_touch [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $net setDoNotTouch $dont_touch
+        }
+    }
     set_dont_use $::env(DONT_USE_CELLS)
     # A level's own edits ahead of the repair, such as the top's clock balance; the nets that they change are
     # listed in ::eco_touched_nets
