@@ -1,0 +1,80 @@
+Top, third pass: the first ECO round
+====================================
+
+The first ECO round (``make .../5_4_eco_flow.odb``) starts from the routed top of the third pass
+(``bcu_top route 3``, runs/bcu_top-route-5.rst): extraction in a session of its own, then timing on those
+parasitics in the flow's mode (scan enable and test mode free), the clock balance on the extracted wires,
+``repair_design``, ``repair_timing`` with margins of 5 ps (setup) and 3 ps (hold), legalisation of the new and
+resized cells only, incremental global routing and detailed routing. The tile's views are its final ones
+(``bcu_tile route 2``).
+
+Two changes ran with it:
+
+* Extraction first renames the 480 nets that the static trees had named like a buffer
+  (``flow/common/extract.tcl``). The timer had left their SPEF nodes unread (``STA-1652 ... pin
+  static_scan_en_l2_14402:96 not found``, over 1,000 warnings). Slack read the same before and after, since
+  those nets are the scan enable's, the test mode's and the resets' trees.
+* The tile's abstract in the top's database is brought up to the tile's final LEF
+  (``flow/bcu_top/tile_abstract.tcl``): the top was placed and routed on the estimated abstract, whose
+  obstructions on M1 to M5 start 1.057 um above the tile's lower edge, where the routed tile's start at
+  0.325 um. 30 M2, 9 M3, 23 M4 and 31 M5 wire shapes of the top lay in that strip. The pins of both are the
+  same (218 pins checked shape by shape).
+
+Try 1
+-----
+
+Timing, SS and FF, flow mode, from the ECO's log (``build/integ/eco_flow_try1.log`` on this machine)::
+
+    ECO slow: setup WNS -95.6 ps, TNS -1215.3 ps, hold WNS -85.9 ps       extracted, before any edit
+    clk clock balance round 3: 97 groups from 868.2 to 886.5 ps at SS, 14 buffers added
+    ring_clk clock balance round 3: 116 groups from 645.0 to 663.3 ps at SS, 7 buffers added
+    ECO slow: setup WNS -118.5 ps, TNS -2019.3 ps, hold WNS -71.9 ps      after the clock balance
+    [INFO RSZ-0034] Found 199 slew violations.
+    [INFO RSZ-0038] Inserted 180 buffers in 183 nets.
+    ECO slow: setup WNS -36.1 ps, TNS -101.9 ps, hold WNS -71.9 ps        after repair_design
+        final |       0 |      10 |        0 |      0 |     0 |    +0.0% |   10.399 | ...   setup repair
+    [INFO RSZ-0046] Found 1514 endpoints with hold violations.
+        final |       0 |     171 |            0 |    +0.2% |   3.002 |   0.000 | ...     hold repair
+    ECO: 5427 nets to route again, 2580 of them around resized or moved cells
+
+The balance took the 97 groups of ``clk`` from a spread of 55.3 ps to 18.3 ps, at 11 ps more mean latency,
+and the 116 groups of ``ring_clk`` from 40.8 to 18.3 ps. Most of the setup miss before the repair was slew
+on long wires of the spine (199 slew violations): repair_design's 180 buffers took setup from -118.5 to
+-36.1 ps, and sizing the rest to +10.4 ps. 171 hold buffers took hold from -86.5 ps at FF to +3.0 ps.
+
+Detailed routing, at eight threads::
+
+    [INFO DRT-0199]   Number of violations = 10986.        iteration 0, 43 min
+    [INFO DRT-0199]   Number of violations = 547.          iteration 1, 39 min
+    [ERROR DRT-1231] Pin slot\[0\].port.result\[4\]$_DFF_P_/D does not have access point
+    ECO: routing attempt 1 stopped on slot\[0\].port.result\[4\]$_DFF_P_/D; net net13123 loses its wires and routing runs again
+    [INFO DRT-0199]   Number of violations = 11432.        attempt 2, iteration 0
+    [INFO DRT-0199]   Number of violations = 986.
+    [INFO DRT-0199]   Number of violations = 830.
+    [INFO DRT-0199]   Number of violations = 544.
+    [INFO DRT-0199]   Number of violations = 537.          iterations 4 to 6
+    [INFO DRT-0199]   Number of violations = 536.          iterations 7 to 9
+    Viol/Layer          M2     M3     V3     M4     M5     V5     M6     V6
+    CutSpcTbl            0      0     14      0      0     16      0     28
+    EOL                 17      3      0      0      3      0      0      0
+    Metal Spacing       12     12      0     10      8      0      0      0
+    Short              216     14      0     42     56      0      2      0
+    eolKeepOut          72      9      0      0      3      0      0      0
+
+The router stopped on a pin whose access points another net's new wires had taken, in its third
+iteration; the ECO's retry loop took that net's wires off and routed again from the start, which cost another
+80 minutes. The second attempt then stalled at 536 markers, most of them M2 shorts, from its fifth
+iteration on. We stopped it in its tenth iteration, so its marker report was never written.
+
+Diagnosis. ``drt::check_drc`` on the database as the router received it (``5_4_eco_flow_unrouted.odb``)
+gave 575 markers, 84 of them between a top wire and a tile's obstruction, under tile 0 at the die's south
+edge and beside tile 8. There the ring's and the scan chains' nets run from their pins under tile 0
+(x = 89 to 103 um on the south edge) westward to the tiles, and the strip that the final abstract blocks
+had held part of them. The ECO left those nets' wires and guides as they were, since none of their cells
+had changed, so the router had to clear the shorts within guides that now ran through a blocked strip.
+
+Fix (commit 2b99819). The abstract is brought up before the incremental global routing starts, so that the
+global router's grid has the new obstructions, and the top's nets with wires in the newly blocked strips or
+within 0.1 um of them (31 nets: ``ring_in_data``, ``ring_out_data``, ``ring_rst_n``, ``scan_out[6]``, three
+scan chain nets and twelve buffered nets) lose their wires and are marked for global routing again. The pin
+on which the router stopped is routed from the start too. The second try runs at 14 threads.
