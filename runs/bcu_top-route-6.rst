@@ -75,6 +75,6 @@ had changed, so the router had to clear the shorts within guides that now ran th
 
 Fix (commit 2b99819). The abstract is brought up before the incremental global routing starts, so that the
 global router's grid has the new obstructions, and the top's nets with wires in the newly blocked strips or
-within 0.1 um of them (31 nets: ``ring_in_data``, ``ring_out_data``, ``ring_rst_n``, ``scan_out[6]``, three
-scan chain nets and twelve buffered nets) lose their wires and are marked for global routing again. The pin
+within 0.1 um of them (31 nets: nine of ``ring_in_data``, seven of ``ring_out_data``, ``ring_rst_n``, ``scan_out[6]``, three
+scan chain nets and ten buffered nets) lose their wires and are marked for global routing again. The pin
 on which the router stopped is routed from the start too. The second try runs at 14 threads.
