@@ -7,7 +7,7 @@ routing stage. Until the tile was routed, the top read the tile's estimated view
 (``make tile-place-views``) and, from the tree step on, from its tree step (``make tile-cts-views``). Both
 come from ``flow/common/views.tcl`` as the final views do, without a driving cell on the clocks. The flow's
 own abstract step, which the estimated views used before, reads the stage's SDC with a BUFx4 on the clocks.
-The LEF of the estimated views is the same file as the one that the routed tile gives. The machine was
+The LEF of the estimated views has the routed tile's outline and pins, but not its obstructions (corrected in runs/bcu_top-route-6.rst). The machine was
 loaded with other runs throughout (load average 17 to 20 on 15 cores), so the times below are long.
 
 Floorplan and pins
