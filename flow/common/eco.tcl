@@ -61,15 +61,8 @@ if {$repair} {
 
     # Repair, then legalize the new and resized cells only
     remove_fillers
-    # Placement estimates, then the extracted parasitics over them again: the nets that the repair makes or
-    # changes are then timed on estimated wires. With the SPEF alone they fell back to wire load models
-    # (EST-0027), that is to no wire, and the first ECO round of the top strung hold buffers on long wires whose
-    # load it did not see (runs/bcu_top-route-3.rst). Slack reads the same before and after the estimate. The
-    # fillers go first, since removing them after the estimate leaves its state inconsistent (EST-0104).
-    estimate_parasitics -placement
-    eco_read_spef
-    puts "ECO: placement estimates under the extracted parasitics"
-    eco_report
+    # Before the estimates below: connecting a pin again once they exist leaves their state inconsistent
+    # (EST-0104, in the third pass's second try)
     # A level's edits of the database ahead of the incremental global routing, such as the top's update of the
     # tile's abstract; the nets that it lists in ::eco_abstract_nets are routed again from global routing
     set ::eco_abstract_nets {}
@@ -96,6 +89,15 @@ if {$repair} {
             $net setDoNotTouch $dont_touch
         }
     }
+    # Placement estimates, then the extracted parasitics over them again: the nets that the repair makes or
+    # changes are then timed on estimated wires. With the SPEF alone they fell back to wire load models
+    # (EST-0027), that is to no wire, and the first ECO round of the top strung hold buffers on long wires whose
+    # load it did not see (runs/bcu_top-route-3.rst). Slack reads the same before and after the estimate. The
+    # fillers go first, since removing them after the estimate leaves its state inconsistent (EST-0104).
+    estimate_parasitics -placement
+    eco_read_spef
+    puts "ECO: placement estimates under the extracted parasitics"
+    eco_report
     set_dont_use $::env(DONT_USE_CELLS)
     # A level's own edits ahead of the repair, such as the top's clock balance; the nets that they change are
     # listed in ::eco_touched_nets
