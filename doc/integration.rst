@@ -7,17 +7,17 @@ The macro contains the control top, four ``fakeram7_64x256`` SRAMs and 16 copies
 the unit does at its ports is specified in the Lagan-BCU interface, and how it is built in the Lagan-BCU
 specification.
 
-The unit is not signed off yet. The figures from the layout come from its second pass, unless a section
-names another run, and each names its run from the table in ``runs/index.rst``:
+The unit is not signed off yet: the tile is (SIGNOFF PASS), the top is not. Each figure names its run from
+the table in ``runs/index.rst``:
 
-* ``bcu_tile route 1``, the routed tile (runs/bcu_tile-route-1.rst, runs/bcu_tile-signoff-2.txt).
-* ``bcu_top final 2``, the routed top on that tile before its ECO, with a whole sign-off run
-  (runs/bcu_top-route-4.rst, runs/bcu_top-signoff-2.txt).
-* ``bcu_top final 3``, the same top after the first ECO round, with a partial sign-off run of timing,
-  clocks, electrical, LVS and routing (runs/bcu_top-route-4.rst, runs/bcu_top-signoff-3.txt).
-
-The current pass shrinks the tile to about 93.2 by 62.1 um and builds the top again on it. Figures marked
-"pass 2" depend on the tile and the top's clock tree, and are to be replaced by those of the new runs.
+* ``bcu_tile route 2``, the third pass's routed tile, signed off (runs/bcu_tile-route-2.rst,
+  runs/bcu_tile-signoff-3.txt). Every tile figure is from it.
+* ``bcu_top route 3``, the third pass's routed top before its ECO (runs/bcu_top-route-5.rst), and its first
+  ECO round (runs/bcu_top-route-6.rst). The outline, pins and grid are from it.
+* ``bcu_top final 2`` and ``final 3``, the second pass's top before and after its first ECO round, with a
+  whole and a partial sign-off run (runs/bcu_top-signoff-2.txt, runs/bcu_top-signoff-3.txt). Figures of the
+  top's timing, clocks and power marked "pass 2" are from them, and are to be replaced by those of the third
+  pass's final top.
 
 Outline
 -------
@@ -117,23 +117,30 @@ limit is shared as 1% (7 mV at the typical corner's 0.7 V) inside the tile and 2
 the M9 pins down to the tiles' M5 pins and to the top's own cells. The two shares use the whole 3%, so any
 drop in the chip's grid above the M9 pins comes on top of it.
 
-======  =============================  =======================  ===========================
+======  =============================  =======================  =================================
 Level   Drop (VDD, VSS)                Power                    Run
-======  =============================  =======================  ===========================
+======  =============================  =======================  =================================
 tile    0.20% (1.39 mV)                4.88 mW                  pass 3, tile route 2
-top     0.88%, 0.88% (6.15, 6.14 mV)   131 mW, 110 mW of it in  pass 2, top final 2
-                                       the tiles and SRAMs
-======  =============================  =======================  ===========================
+top     1.55%, 1.51% (10.8, 10.6 mV)   132.0 mW, 109.6 mW of    pass 2's final top, fed at the
+        at the assumed bumps           it in the tiles and      assumed bumps
+                                       SRAMs                    (runs/bcu_top-ir-1.rst)
+======  =============================  =======================  =================================
 
 Both are sign-off's figures at the typical corner with the activity of the testbench's workload, with each
-tile counted at its own run's power and 5 mW added for each SRAM. 131 mW is about 187 mA on each rail at
-0.7 V.
+tile counted at its own run's power and 5 mW added for each SRAM. 132 mW is about 189 mA on each rail at
+0.7 V. The top's figures are those of the second pass's final top, since the third pass's top has not been
+through sign-off yet.
 
-Sign-off's power configuration names no feed points, so its drop analysis feeds each net over all 38 of its
-M9 straps along their whole length (its report reads "static, with ideal supplies: VDD over its 38 pin
-shapes on M9"). No bump pitch is assumed, and the top's 0.88% is a lower bound for a chip that feeds the
-straps only at its bumps. Once the bump positions over the macro are known, they go into the top's sign-off
-configuration as power sources and the drop is analysed again.
+The macro expects the chip's supply to land on its M9 straps through bumps. Sign-off's drop analysis of the
+top feeds each net at an assumed bump array (doc/plan.rst, Power grid and IR drop): a bump on every second
+strap pair, ``VDD`` and ``VSS`` bumps alternating from pair to pair, so that each rail has a bump every 43.2
+um in x, in four rows 46.8 um apart in y (y = 23.4, 70.2, 117.0 and 163.8 um), 76 bumps on each rail. Each
+bump is taken as three feed points on its strap, at its centre and 6 um either side. ``scripts/bumps.py``
+writes the points from the top's database into ``signoff/bcu_top.bumps.toml``. The worst drop lies at the
+spine's centre between the SRAM pairs. Fed over every strap along its whole length instead, as the first
+analyses were, the same top read 0.88%. A chip that lands fewer bumps on the macro, or bumps further apart,
+takes the top's drop up towards its 2% share, and the chip team's bump map has to be analysed again in the
+top's configuration.
 
 Clocks
 ------
@@ -343,20 +350,21 @@ The chip team's real memory, with its own views at SS and FF, replaces all of th
 Not checked
 -----------
 
-* The top is not signed off. After the first ECO round (``bcu_top final 3``) setup misses by 51.0 ps at SS
-  on 2 endpoints, hold by 8.6 ps at FF on 39, the ``shift`` mode's removal on ``rst_n`` by 40.3 ps, 45 pins
-  exceed the slew limit and the clock pin slew is 152.2 ps against 60. The ECO's second round, in the
-  ``shift`` mode, has not been run, and neither has a whole sign-off run after the ECO.
-* The top's views have not been written from a pass 2 database.
-* Flat timing of both levels was last run on ``bcu_top route 2``, before the ECO.
-* The scan shift simulation has not been run on the second pass's routed top.
+* The top is not signed off. The third pass's top is routed; its first ECO round repaired setup and hold in
+  the flow's mode (+10.4 ps at SS, +3.0 ps at FF before routing), and its routing is to be rerun with the
+  nets that crossed the tile's newly blocked strip routed again (runs/bcu_top-route-6.rst). Its shift-mode
+  round, finish, whole sign-off run, clock slew and skew at every corner, flat timing, the final checks and
+  its views have not run. The latest whole sign-off run of a top is the second pass's, before its ECO
+  (runs/bcu_top-signoff-2.txt).
+* The top's views have not been written from a third-pass database, so the figures of the top's timing
+  views above are to be read from ``build/handoff/bcu_top`` once it is written.
+* Flat timing ran on the third pass's tile with the second pass's top only, as a trial. Nothing yet shows
+  that the top's timing on the tile's Liberty and flat timing agree within a margin; the tile keeps 6 ps of
+  hold at FF for the difference that flat timing showed on other blocks (4 to 6 ps).
 * Sign-off's DRC judged 316 of the top's 1,577 windows (``bcu_top final 2``) and 36 of the tile's 70.
-* The drop was analysed with every M9 strap fed along its length, not at bumps, and current density was
-  not judged.
+* The drop was analysed at an assumed bump array, on the second pass's top, and current density was not
+  judged.
 * Power is the typical corner's with the workload's activity, without glitches. No power at SS was
   computed.
 * The Liberty views are not checked against the layout, and nothing checks that the top's budgets and the
   chip's match. Sign-off judges neither.
-* The top's signal pins are on M4 and M5. Its pin script asks for M4 and M6 on the west and east edges and
-  M7 on the south edge, as the specification's table of pins says, but the flow's I/O placement step placed
-  them again on the platform's M4 and M5, except the clocks.
