@@ -78,3 +78,24 @@ global router's grid has the new obstructions, and the top's nets with wires in 
 within 0.1 um of them (31 nets: nine of ``ring_in_data``, seven of ``ring_out_data``, ``ring_rst_n``, ``scan_out[6]``, three
 scan chain nets and ten buffered nets) lose their wires and are marked for global routing again. The pin
 on which the router stopped is routed from the start too. The second try runs at 14 threads.
+
+Try 2
+-----
+
+The second try stopped ten minutes in, in the clock balance's first insertion::
+
+    tile_abstract: 9 newly blocked strips; 31 top nets have wires in them or within 0.1 um
+    ECO: 427 dont_touch nets opened for the repair
+    [ERROR EST-0104] inconsistent parasitics state
+
+The 31 nets had been marked for global routing by connecting one pin of each again, after the placement
+estimates had been made, which left the estimator's state inconsistent. The abstract update, the start of the
+incremental global routing and the marking now come before the estimates (commit after 2b99819).
+
+Try 3
+-----
+
+At 14 threads. Repair as in try 1 (the same figures to the tenth of a picosecond), then::
+
+    ECO: net net13123 of slot\[0\].port.result\[4\]$_DFF_P_/D is routed again
+    ECO: 5459 nets to route again, 2581 of them around resized or moved cells
