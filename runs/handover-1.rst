@@ -63,5 +63,5 @@ of it, the macros               109.6 mW    each tile at its own run's 4.88 mW (
                                             SRAM at its Liberty's power plus an estimated 5 mW
 ==============================  ==========  ============================================================
 
-The SRAMs' 5 mW each is an estimate (the specification's), since their model has no power worth the name.
-The top's leakage was 0.62 mW at TT; at SS it would be about seven times that.
+The SRAMs' 5 mW each is the specification's estimate: the kit's SRAM model is typical-only and stands for no
+real memory. The top's leakage was 0.62 mW at TT; no power at SS was computed.
