@@ -99,3 +99,64 @@ At 14 threads. Repair as in try 1 (the same figures to the tenth of a picosecond
 
     ECO: net net13123 of slot\[0\].port.result\[4\]$_DFF_P_/D is routed again
     ECO: 5459 nets to route again, 2581 of them around resized or moved cells
+
+Detailed routing, at 14 threads::
+
+    [INFO DRT-0199]   Number of violations = 12936.        iteration 0
+    [INFO DRT-0199]   Number of violations = 504.          iteration 1
+    [INFO DRT-0199]   Number of violations = 342.          iteration 2
+    [INFO DRT-0199]   Number of violations = 43.           iteration 3
+    [INFO DRT-0199]   Number of violations = 0.            iteration 4
+    [INFO DRT-0267] cpu time = 11:57:24, elapsed time = 01:03:02, memory = 19291.31 (MB), peak = 22682.69 (MB)
+    Total wire length = 966952 um.
+
+Routed clean in five iterations and 63 minutes; the whole round took 75 minutes. With the 31 nets routed
+again from global routing, the markers that had stalled try 1 at 536 went out in the third and fourth
+iterations.
+
+Extracted again after routing, flow mode::
+
+    ECO slow: setup WNS -59.7 ps, TNS -185.8 ps, hold WNS 1.2 ps
+    ECO fast: setup WNS 108.1 ps, TNS 0.0 ps, hold WNS -8.0 ps
+
+=====================================================  =============  ==============
+Setup endpoint at SS, flow mode, after the round       Slack (ps)     Kind
+=====================================================  =============  ==============
+``out_valid`` (output), from ``rst_n``                 -59.7          test mode only
+``sequencer.ack``                                      -46.7          functional
+``quarter[0].registers.gate.icg_c3/ENA``               -36.6          functional
+``quarter[0].registers.gate.icg_c4/ENA``               -19.8          functional
+``estimate.gate.icg/ENA``                              -19.0          functional
+``slot[0].port.term_last``, ``slot[15].port.term_last``  -2.1, -1.4   functional
+``quarter[0].registers.gate.icg/ENA``                  -0.5           functional
+=====================================================  =============  ==============
+
+The worst path runs from ``rst_n`` through the output port's reset synchronizer's test-mode bypass
+(``output_port_reset_sync/_5_``, an AO21) to ``out_valid``: a path that only ``test_mode`` = 1 opens, which
+the flow's mode times at the functional period because it leaves ``test_mode`` free. The functional mode
+holds ``test_mode`` at 0, which blocks it, and the shift mode times it at 10 ns. Its 205 ps repeater
+(``output_port_reset_sync/static_rst_n_repeater_14448``, BUFx10 driving the reset's wire from the spine's
+centre to its east end) is the reset tree's. The functional misses are ``sequencer.ack`` again, from the
+input stage at the west edge to the spine's centre (-46.7 ps; -80.7 ps before the round), three clock gate
+enables of the estimate and ``quarter[0]`` (-36.6 to -0.5 ps) and the spine registers at the two ends. They
+were repaired to +10.4 ps on estimated wires for the new cells; routed, they lost up to 57 ps. Hold at FF
+is -8.0 ps on ``output_buffer.slot[1].data[161]`` and nine more endpoints under -0.1 ps, from the output
+pipeline's registers to the output buffer, against +3.0 ps before routing.
+
+========================================  ====================  ==================  ==================
+Flow mode, SS setup / FF hold             Route 3 (before)      ECO, repaired       ECO, routed
+========================================  ====================  ==================  ==================
+setup WNS at SS                           -95.6 ps              +10.4 ps            -59.7 ps (-46.7
+                                                                                    functional)
+setup TNS at SS                           -1,215 ps             0                   -185.8 ps
+hold WNS at FF                            -94.4 ps              +3.0 ps             -8.0 ps
+``clk`` groups at SS                      819.8 to 875.1 ps     868.2 to 886.5 ps   not measured
+detailed routing markers                  0                     n/a                 0
+wire                                      962,356 um            n/a                 966,952 um
+========================================  ====================  ==================  ==================
+
+The shift-mode round then read, on its own extraction of this database: setup +776.9 ps at SS, hold
++14.6 ps at SS and +1.7 ps at FF (``quarter[3].registers.v_valid`` SI), so its one hold buffer for the 3 ps
+margin started another whole-die routing. Next: a second round in the flow's mode for the functional
+misses above and the hold at FF, with ``sequencer.ack``'s path shortened by placement or retimed (its
+report lines above are the reason), then the shift round, finish and the whole sign-off run.
