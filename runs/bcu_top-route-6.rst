@@ -134,7 +134,8 @@ Setup endpoint at SS, flow mode, after the round       Slack (ps)     Kind
 The worst path runs from ``rst_n`` through the output port's reset synchronizer's test-mode bypass
 (``output_port_reset_sync/_5_``, an AO21) to ``out_valid``: a path that only ``test_mode`` = 1 opens, which
 the flow's mode times at the functional period because it leaves ``test_mode`` free. The functional mode
-holds ``test_mode`` at 0, which blocks it, and the shift mode times it at 10 ns. Its 205 ps repeater
+holds ``test_mode`` at 0, which by the bypass's logic blocks it (not yet seen in sign-off's functional mode on
+this database), and the shift mode times it at 10 ns. Its 205 ps repeater
 (``output_port_reset_sync/static_rst_n_repeater_14448``, BUFx10 driving the reset's wire from the spine's
 centre to its east end) is the reset tree's. The functional misses are ``sequencer.ack`` again, from the
 input stage at the west edge to the spine's centre (-46.7 ps; -80.7 ps before the round), three clock gate

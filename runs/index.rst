@@ -53,6 +53,7 @@ bcu_top cts 8     clock tree  -7.8      -14.7     +0.6       n/a          n/a  6
 bcu_top grt 7     global rt.  -189.2 *  -4,045 *  -85.0 *    505          n/a  n/a        bcu_top-route-5.rst
 bcu_top route 3   routed      -95.6 *   -1,215 *  -94.4 *    0            n/a  n/a        bcu_top-route-5.rst
 bcu_top eco 5     ECO         stopped   n/a       n/a        536          n/a  n/a        bcu_top-route-6.rst
+bcu_top eco 6     ECO         -59.7 *   -185.8 *  -8.0 *     0            n/a  n/a        bcu_top-route-6.rst
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 Figures marked * are the flow's own mode (scan enable and test mode free), timed by the ECO stage's own
