@@ -6,7 +6,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green, the spine's data, clocks, resets and scan on the north edge and the ring on the short edges), from runs/bcu_tile-route-2.rst. `make tile-picture` draws it again. The top's structure (tiles, SRAMs, spine, pins and clock trunk) is drawn in runs/pictures/bcu_top_pass2_trunk.png, from the second pass.
 
-**Status: the tile is signed off, the unit is not.** The tile passes sign-off whole (SIGNOFF PASS, figures recorded). The top of the third pass is routed clean on that tile, and its first ECO round is running again: its repair reached setup +10.4 ps at SS and hold +3.0 ps at FF in the flow's mode, but detailed routing stalled at 536 markers where the tile's final abstract blocks a strip that the top had routed in (runs/bcu_top-route-6.rst). The top's finish, whole sign-off, flat timing and final checks on the third pass have not run, so it is not signed off, and `make signoff` has not run end to end. Release 1.0 is not made (below). Each figure names its run; the RTL of both levels is frozen at commit 826c943.
+**Status: the tile is signed off, the unit is not.** The tile passes sign-off whole (SIGNOFF PASS, figures recorded). The top of the third pass is routed clean on that tile through its first ECO round (runs/bcu_top-route-6.rst): on its extracted wires in the flow's mode setup misses by 46.7 ps at SS on functional paths (`sequencer.ack` and three clock gate enables; -59.7 ps on a path that only the test mode opens) and hold by 8.0 ps at FF, against -95.6 and -94.4 ps before the round. A second round, the finish, the whole sign-off run, flat timing and the final checks of the third pass's top have not run, so it is not signed off, and `make signoff` has not run end to end. Release 1.0 is not made (below). Each figure names its run; the RTL of both levels is frozen at commit 826c943.
 
 ## Targets and results
 
@@ -22,11 +22,11 @@ The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 w
 | Tile drop | 1% of 3% | 0.20% (1.39 mV) | runs/bcu_tile-signoff-3.txt | 0ff5e51 |
 | Tile power | (workload) | 4.88 mW at TT | runs/signoff.csv | 0ff5e51 |
 | Whole sign-off, top | SIGNOFF PASS | not run on the third pass; the second pass's top gave SIGNOFF OPEN before its ECO (26 checks passed, slack, electrical, clocks and record open) | runs/bcu_top-signoff-2.txt | 67b61ce |
-| Core clock, setup at SS, top | WNS >= 0 | third pass, routed, before its ECO: -95.6 ps (flow mode); its ECO repair reached +10.4 ps before routing; second pass after its first ECO: -51.0 ps | runs/bcu_top-route-6.rst, runs/bcu_top-signoff-3.txt | 2b99819, 3750a2b |
-| Hold at FF, top | WNS >= 0 | third pass, routed, before its ECO: -94.4 ps; its ECO repair reached +3.0 ps before routing; second pass after its first ECO: -8.6 ps | runs/bcu_top-route-6.rst, runs/bcu_top-signoff-3.txt | 2b99819, 3750a2b |
-| Top clock groups | within the 50 ps port-skew bar | third pass routed: 97 groups of `clk` within 55.3 ps (819.8 to 875.1 ps at SS), 18.3 ps after the ECO's balance (868.2 to 886.5 ps); second pass routed: 171.8 ps before its balance | runs/bcu_top-route-6.rst, runs/bcu_top-route-5.rst | 2b99819 |
+| Core clock, setup at SS, top | WNS >= 0 | third pass after its first ECO round, routed and extracted, flow mode: -46.7 ps on functional paths (`sequencer.ack`), -59.7 ps on a test-mode-only path (-95.6 ps before the round); not yet judged by sign-off | runs/bcu_top-route-6.rst | 810cc47 and after |
+| Hold at FF, top | WNS >= 0 | third pass after its first ECO round: -8.0 ps (-94.4 ps before it); shift mode +1.7 ps | runs/bcu_top-route-6.rst | 810cc47 and after |
+| Top clock groups | within the 50 ps port-skew bar | third pass routed: 97 groups of `clk` within 55.3 ps (819.8 to 875.1 ps at SS), 18.3 ps after the ECO's balance on the extracted wires (868.2 to 886.5 ps), not yet measured after the round's routing; second pass routed: 171.8 ps before its balance | runs/bcu_top-route-6.rst, runs/bcu_top-route-5.rst | 810cc47 |
 | Hold buffers of the top's tree step | few, on long paths | 1,816, 58 of them on scan inputs (6,110 and 3,426 in the second pass) | `make hold-classes`, runs/bcu_top-route-5.rst | 14d5834 |
-| Top global and detailed routing | no overflow, no marker | global routing 505 tracks of overflow around the spine's centre; detailed routing 0 markers after seven iterations (2 h 14 min) | runs/bcu_top-route-5.rst | 14d5834 |
+| Top global and detailed routing | no overflow, no marker | global routing 505 tracks of overflow around the spine's centre; detailed routing 0 markers after seven iterations (2 h 14 min), and 0 after the first ECO round's five (63 min at 14 threads) | runs/bcu_top-route-5.rst, runs/bcu_top-route-6.rst | 14d5834, 810cc47 |
 | Top drop | 2% of 3% | 1.55% (VDD) and 1.51% (VSS) fed at the assumed bumps, on the second pass's top (0.88% fed over every strap) | runs/bcu_top-ir-1.rst | 3c8dd77 |
 | Top outline | at most 154,100 um2, about 5:1 | 807.2 x 187.2 um, 151,108 um2, 4.3:1; the spine stays 60 um for the routing demand across it (doc/plan.rst) | runs/bcu_top-route-5.rst | 14d5834 |
 | Unit power | (workload) | 132.0 mW at TT on the second pass's top, each tile at its own run's 4.88 mW and each SRAM at an estimated 5 mW | runs/bcu_top-ir-1.rst | 3c8dd77 |
@@ -97,7 +97,7 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 
 ## Open
 
-- The top of the third pass is not signed off. Routed clean before its ECO, on its extracted wires in the flow's mode it missed setup by 95.6 ps at SS and hold by 94.4 ps at FF (runs/bcu_top-route-5.rst). Its first ECO round repaired both (+10.4 and +3.0 ps before routing), but its detailed routing stopped once on a pin without access points (DRT-1231) and then stalled at 536 markers beside the strip that the tile's final abstract blocks (runs/bcu_top-route-6.rst). The second try, with those nets routed again from global routing, was running when this README was written; the shift-mode round, finish, whole sign-off, flat timing, final checks, the top's views and its row in `runs/signoff.csv` follow it.
+- The top of the third pass is not signed off. Its first ECO round is routed clean (its third try: the first stalled at 536 markers beside the strip that the tile's final abstract blocks, the second stopped on EST-0104), and on its extracted wires in the flow's mode it misses setup by 46.7 ps at SS on `sequencer.ack` (the input stage at the west edge to the spine's centre in one cycle, -80.7 ps before the round) and on three clock gate enables, and hold by 8.0 ps at FF on the output buffer (runs/bcu_top-route-6.rst). The repair had taken them to +10.4 and +3.0 ps on estimated wires for its new cells; routed, they lost up to 57 ps. A second flow-mode round, with `sequencer.ack`'s path shortened by placement or retimed in the RTL, then the shift round, finish, whole sign-off, flat timing, final checks, views and the record row are still to run.
 - The top was placed and routed on the tile's estimated LEF, whose obstructions start 0.73 um higher than the routed tile's; the ECO brings the abstract up to the final LEF (signoff/pending until the top's DRC and LVS judge it).
 - The top's clock on routed wires. Clock nets detour round the spine's centre, so the groups spread once routed (55.3 ps in the third pass) and the ECO's balance lines them up again (18.3 ps, about 11 ps more latency). A tree whose trunk and branches avoid the congested centre is the open fix.
 - ECO routing time. A round's detailed routing goes over the whole die in its first two iterations (about 40 minutes each on the top at eight threads), and a pin that loses its access points restarts it. A trial that held the untouched nets as special wiring stalled at 289 markers, so it is not in the flow (runs/eco_route-1.rst).
