@@ -90,12 +90,12 @@ The second try stopped ten minutes in, in the clock balance's first insertion::
 
 The 31 nets had been marked for global routing by connecting one pin of each again, after the placement
 estimates had been made, which left the estimator's state inconsistent. The abstract update, the start of the
-incremental global routing and the marking now come before the estimates (commit after 2b99819).
+incremental global routing and the marking now come before the estimates (commit f00afeb).
 
 Try 3
 -----
 
-At 14 threads. Repair as in try 1 (the same figures to the tenth of a picosecond), then::
+At 14 threads, flow of commit f00afeb. Repair as in try 1 (the same figures to the tenth of a picosecond), then::
 
     ECO: net net13123 of slot\[0\].port.result\[4\]$_DFF_P_/D is routed again
     ECO: 5459 nets to route again, 2581 of them around resized or moved cells

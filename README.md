@@ -22,11 +22,11 @@ The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 w
 | Tile drop | 1% of 3% | 0.20% (1.39 mV) | runs/bcu_tile-signoff-3.txt | 0ff5e51 |
 | Tile power | (workload) | 4.88 mW at TT | runs/signoff.csv | 0ff5e51 |
 | Whole sign-off, top | SIGNOFF PASS | not run on the third pass; the second pass's top gave SIGNOFF OPEN before its ECO (26 checks passed, slack, electrical, clocks and record open) | runs/bcu_top-signoff-2.txt | 67b61ce |
-| Core clock, setup at SS, top | WNS >= 0 | third pass after its first ECO round, routed and extracted, flow mode: -46.7 ps on functional paths (`sequencer.ack`), -59.7 ps on a test-mode-only path (-95.6 ps before the round); not yet judged by sign-off | runs/bcu_top-route-6.rst | 810cc47 and after |
-| Hold at FF, top | WNS >= 0 | third pass after its first ECO round: -8.0 ps (-94.4 ps before it); shift mode +1.7 ps | runs/bcu_top-route-6.rst | 810cc47 and after |
-| Top clock groups | within the 50 ps port-skew bar | third pass routed: 97 groups of `clk` within 55.3 ps (819.8 to 875.1 ps at SS), 18.3 ps after the ECO's balance on the extracted wires (868.2 to 886.5 ps), not yet measured after the round's routing; second pass routed: 171.8 ps before its balance | runs/bcu_top-route-6.rst, runs/bcu_top-route-5.rst | 810cc47 |
+| Core clock, setup at SS, top | WNS >= 0 | third pass after its first ECO round, routed and extracted, flow mode: -46.7 ps on functional paths (`sequencer.ack`), -59.7 ps on a test-mode-only path (-95.6 ps before the round); not yet judged by sign-off | runs/bcu_top-route-6.rst | flow f00afeb |
+| Hold at FF, top | WNS >= 0 | third pass after its first ECO round: -8.0 ps (-94.4 ps before it); shift mode +1.7 ps | runs/bcu_top-route-6.rst | flow f00afeb |
+| Top clock groups | within the 50 ps port-skew bar | third pass routed: 97 groups of `clk` within 55.3 ps (819.8 to 875.1 ps at SS), 18.3 ps after the ECO's balance on the extracted wires (868.2 to 886.5 ps), not yet measured after the round's routing; second pass routed: 171.8 ps before its balance | runs/bcu_top-route-6.rst, runs/bcu_top-route-5.rst | f00afeb |
 | Hold buffers of the top's tree step | few, on long paths | 1,816, 58 of them on scan inputs (6,110 and 3,426 in the second pass) | `make hold-classes`, runs/bcu_top-route-5.rst | 14d5834 |
-| Top global and detailed routing | no overflow, no marker | global routing 505 tracks of overflow around the spine's centre; detailed routing 0 markers after seven iterations (2 h 14 min), and 0 after the first ECO round's five (63 min at 14 threads) | runs/bcu_top-route-5.rst, runs/bcu_top-route-6.rst | 14d5834, 810cc47 |
+| Top global and detailed routing | no overflow, no marker | global routing 505 tracks of overflow around the spine's centre; detailed routing 0 markers after seven iterations (2 h 14 min), and 0 after the first ECO round's five (63 min at 14 threads) | runs/bcu_top-route-5.rst, runs/bcu_top-route-6.rst | 14d5834, f00afeb |
 | Top drop | 2% of 3% | 1.55% (VDD) and 1.51% (VSS) fed at the assumed bumps, on the second pass's top (0.88% fed over every strap) | runs/bcu_top-ir-1.rst | 3c8dd77 |
 | Top outline | at most 154,100 um2, about 5:1 | 807.2 x 187.2 um, 151,108 um2, 4.3:1; the spine stays 60 um for the routing demand across it (doc/plan.rst) | runs/bcu_top-route-5.rst | 14d5834 |
 | Unit power | (workload) | 132.0 mW at TT on the second pass's top, each tile at its own run's 4.88 mW and each SRAM at an estimated 5 mW | runs/bcu_top-ir-1.rst | 3c8dd77 |
