@@ -161,3 +161,6 @@ The shift-mode round then read, on its own extraction of this database: setup +7
 margin started another whole-die routing. Next: a second round in the flow's mode for the functional
 misses above and the hold at FF, with ``sequencer.ack``'s path shortened by placement or retimed (its
 report lines above are the reason), then the shift round, finish and the whole sign-off run.
+
+The shift round's routing was stopped in its first iteration at the end of the session, so ``5_route.odb``
+was not written; ``make .../5_route.odb`` runs the round again from ``5_4_eco_flow.odb``.
