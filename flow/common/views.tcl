@@ -29,5 +29,70 @@ set_clock_latency -source 0 [all_clocks]
 
 set views $::env(VIEWS_DIR)
 file mkdir $views
-write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
+set view $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model $view
+
+# On-chip variation inside the view. write_timing_model leaves the derates out, and the level above derates
+# only the view's arcs, not its constraints, while flat timing derates the level's own clock and data paths.
+# A constraint v is made of the clock's insertion C, the data delay D and the register's check h (hold
+# v = C - D + h, setup v = D - C + h), so the derate d adds d (C + D) to either. With D taken from v and the
+# largest insertion of the clock for C, hold takes d (2C - v) and setup d (v + 2C), both on the safe side
+# (runs/views-1.rst).
+proc view_ocv {file derate} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    # The largest insertion delay of each clock pin
+    set insertion {}
+    set pin ""
+    set type ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+            set type ""
+        }
+        regexp {timing_type : (\w+);} $line -> type
+        if {$type eq "max_clock_tree_path" && [regexp {values\("([^"]+)"\)} $line -> values]} {
+            foreach value [split $values ,] {
+                set value [string trim $value]
+                if {![dict exists $insertion $pin] || $value > [dict get $insertion $pin]} {
+                    dict set insertion $pin $value
+                }
+            }
+        }
+    }
+    if {[dict size $insertion] == 0} {
+        error "views.tcl: no clock insertion delay in $file"
+    }
+    # Each scalar setup and hold constraint, by its related clock
+    set out {}
+    set related ""
+    set type ""
+    set changed 0
+    foreach line $lines {
+        regexp {related_pin : "([^"]+)";} $line -> related
+        regexp {timing_type : (\w+);} $line -> type
+        if {[regexp {^(\s*values\(")([^",]+)("\);\s*)$} $line -> head value tail]
+                && [regexp {^(setup|hold)_} $type -> check]} {
+            if {![dict exists $insertion $related]} {
+                error "views.tcl: no insertion delay for the clock $related in $file"
+            }
+            set clock [dict get $insertion $related]
+            if {$check eq "hold"} {
+                set add [expr {$derate * max(0.0, 2 * $clock - $value)}]
+            } else {
+                set add [expr {$derate * max(0.0, $value + 2 * $clock)}]
+            }
+            set line [format "%s%.5f%s" $head [expr {$value + $add}] $tail]
+            incr changed
+        } elseif {[regexp {^(setup|hold)_} $type] && [regexp {values\(} $line]} {
+            error "views.tcl: a constraint that is not scalar in $file: [string trim $line]"
+        }
+        lappend out $line
+    }
+    set channel [open $file w]
+    puts -nonewline $channel [join $out \n]
+    close $channel
+    puts "views.tcl: on-chip variation added to $changed constraint values, insertion [dict get $insertion]"
+}
+view_ocv $view 0.05
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
