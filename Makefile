@@ -179,8 +179,17 @@ $(call results,bcu_top)/5_4_eco_flow2.odb: $(call results,bcu_top)/5_4_eco_flow.
 $(call results,bcu_top)/5_4_eco_flow3.odb: $(call results,bcu_top)/5_4_eco_flow2.odb
 	$(call eco,bcu_top,flow,5_4_eco_flow2,5_4_eco_flow3,repair_design,,ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 SLEW_MARGIN=10)
 
-$(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow3.odb
-	$(call eco,bcu_top,shift,5_4_eco_flow3,5_4_eco_shift)
+# The fourth round, in the flow's mode on the third round's routed database, on the tile's views with the
+# on-chip variation of the tile's own paths in their input constraints and no driving cell in their arcs
+# (runs/views-1.rst). Its own edits (scan_in_unbuffer.tcl, eco_round4.tcl) buffer the scan_in[8] wire again,
+# which the third round left 30.5 ps short. The hold margin is 8 ps, since the third round repaired hold to
+# +5.0 ps on estimated wires and one endpoint came back at -1.65 ps once routed (runs/bcu_top-route-7.rst).
+$(call results,bcu_top)/5_4_eco_flow4.odb: $(call results,bcu_top)/5_4_eco_flow3.odb
+	export ECO_PRE_GRT_TCL=$(CURDIR)/flow/bcu_top/scan_in_unbuffer.tcl; \
+	$(call eco,bcu_top,flow,5_4_eco_flow3,5_4_eco_flow4,repair_design,flow/bcu_top/eco_round4.tcl,ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 SLEW_MARGIN=10)
+
+$(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow4.odb
+	$(call eco,bcu_top,shift,5_4_eco_flow4,5_4_eco_shift)
 
 # The tile instances then take a master read from the tile's final LEF, in place of the estimated one that
 # the first round brought up to it (tile_master.tcl), for sign-off's macros check
