@@ -30,3 +30,23 @@ tile's size (runs/bcu_top-place-2.rst)::
 
 At placement the tile's utilization is held between 50% and 62%, since the core is sized for 62% after the
 clock tree and repair. The final bound (60% to 64%) is applied only to a routed tile, which does not exist yet.
+
+Chains on a routed level
+------------------------
+
+On the routed tile the chain trace stopped after 196 flops of chain 0 and left 179 scan flops off the chains,
+while the gate-level scan shift simulation shifted every chain. The trace followed a flop's output into the
+first single-input cell on the net, and on a routed level that is often a functional inverter rather than
+the hold buffer in front of the next scan input, so it gave up there. It now tries each such cell in turn.
+On the tile's final database of the third pass (``bcu_tile route 2``)::
+
+    pass  chain 0: 375 flops from scan_in to scan_out
+    pass  every scan flop on a chain (0 left out)
+    floorplan bcu_tile: 28 passed, 0 failed
+
+On a copy of that database with the input of one hold buffer cut (``hold2785``, in front of
+``accumulate.accumulator[0]``), it fails as it should::
+
+    FAIL  chain 1: 53 flops from scan_in to scan_out
+    FAIL  every scan flop on a chain (322 left out)
+    floorplan bcu_tile: 26 passed, 2 failed

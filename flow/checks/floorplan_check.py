@@ -218,8 +218,11 @@ def next_scan_input(net):
         inst = iterm.getInst()
         if iterm.isInputSignal() and not inst.getMaster().isSequential() and len([t for t in inst.getITerms() if t.isInputSignal()]) == 1:
             out = [t for t in inst.getITerms() if t.isOutputSignal()]
+            # A flop's output can feed logic as well as the hold buffers in front of the next scan input
             if out and out[0].getNet() is not None:
-                return next_scan_input(out[0].getNet())
+                found = next_scan_input(out[0].getNet())
+                if found is not None:
+                    return found
     return None
 
 
