@@ -188,8 +188,15 @@ $(call results,bcu_top)/5_4_eco_flow4.odb: $(call results,bcu_top)/5_4_eco_flow3
 	export ECO_PRE_GRT_TCL=$(CURDIR)/flow/bcu_top/scan_in_unbuffer.tcl; \
 	$(call eco,bcu_top,flow,5_4_eco_flow3,5_4_eco_flow4,repair_design,flow/bcu_top/eco_round4.tcl,ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 SLEW_MARGIN=10)
 
-$(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow4.odb
-	$(call eco,bcu_top,shift,5_4_eco_flow4,5_4_eco_shift)
+# The fifth round, in the flow's mode on the fourth round's routed database: the fourth round met setup and
+# hold on its routed wires, but left 20 pins over the 320 ps slew limit (410.5 ps worst) that its repair had
+# met on estimated wires (runs/bcu_top-route-8.rst). Its own edits (slew_split.tcl) buffer each slow wire
+# half-way along its routed length, as read on the extraction.
+$(call results,bcu_top)/5_4_eco_flow5.odb: $(call results,bcu_top)/5_4_eco_flow4.odb
+	$(call eco,bcu_top,flow,5_4_eco_flow4,5_4_eco_flow5,repair_design,flow/bcu_top/slew_split.tcl,ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 SLEW_MARGIN=10)
+
+$(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow5.odb
+	$(call eco,bcu_top,shift,5_4_eco_flow5,5_4_eco_shift)
 
 # The tile instances then take a master read from the tile's final LEF, in place of the estimated one that
 # the first round brought up to it (tile_master.tcl), for sign-off's macros check

@@ -288,11 +288,19 @@ File                   Corner     Libraries                                     
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session with its corner alone, because
 with several corners loaded the fast view got the slow clock-to-output. The session reads the routed
 database and its extracted SPEF (ASAP7 has one set of RC rules for all corners), sources the level's own SDC
-with ``HANDOFF_VIEWS`` set, which leaves the clock ports without a driving cell, propagates the clocks and
-sets their source latency to 0. ``write_timing_model`` would otherwise count the driver into every arc.
-The SDC is read in its flow mode, in which paths from ``scan_en`` (and in the top from ``test_mode``) are
-false and the scan paths are timed at the functional period, so there is no separate view of the ``shift``
-mode. The derates are those of sign-off, 5% early and late on cells and wires and 10% on the SRAM.
+with ``HANDOFF_VIEWS`` set, which leaves every input without a driving cell, propagates the clocks and sets
+their source latency to 0. ``write_timing_model`` would otherwise count the driving cell into the arcs that
+start at a port: a clock's into every arc, a data input's into its setup and hold constraints. The SDC is
+read in its flow mode, in which paths from ``scan_en`` (and in the top from ``test_mode``) are false and the
+scan paths are timed at the functional period, so there is no separate view of the ``shift`` mode.
+
+``write_timing_model`` leaves the derates out. Your own derates cover the clock-to-output arcs, which a
+timer derates as cell delays, but not the constraints, so each setup and hold constraint of an input carries
+the level's own 5% on-chip variation: a hold constraint v on a clock whose largest insertion in the view is C
+takes 0.05 (2C - v), a setup constraint 0.05 (v + 2C). On ``slot[11].tile/term_factor[2]`` at FF this took the
+hold constraint from 91.4 ps (with the driving cell, without the variation) to 107.7 ps, against about
+104 ps that flat timing derives from the tile's own paths (runs/views-1.rst). Apply your derates to the
+views' arcs as to any cell, and no derate to their constraints.
 
 Each mode's SDC is written by ``write_sdc`` (``flow/common/mode_sdc.tcl``) after the level's own SDC has
 been read in that mode on the final database and its parasitics at SS, so its port delays are the numbers
