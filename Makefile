@@ -191,7 +191,8 @@ $(call results,bcu_top)/5_4_eco_flow4.odb: $(call results,bcu_top)/5_4_eco_flow3
 # The fifth round, in the flow's mode on the fourth round's routed database: the fourth round met setup and
 # hold on its routed wires, but left 20 pins over the 320 ps slew limit (410.5 ps worst) that its repair had
 # met on estimated wires (runs/bcu_top-route-8.rst). Its own edits (slew_split.tcl) buffer each slow wire
-# half-way along its routed length, as read on the extraction.
+# half-way along its routed length, as read on the extraction. It repairs hold on the tile's views without
+# the inputs' 5 fF, on which the fourth round's top reads -6.2 ps at FF (runs/views-1.rst).
 $(call results,bcu_top)/5_4_eco_flow5.odb: $(call results,bcu_top)/5_4_eco_flow4.odb
 	$(call eco,bcu_top,flow,5_4_eco_flow4,5_4_eco_flow5,repair_design,flow/bcu_top/slew_split.tcl,ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 SLEW_MARGIN=10)
 

@@ -288,9 +288,10 @@ File                   Corner     Libraries                                     
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session with its corner alone, because
 with several corners loaded the fast view got the slow clock-to-output. The session reads the routed
 database and its extracted SPEF (ASAP7 has one set of RC rules for all corners), sources the level's own SDC
-with ``HANDOFF_VIEWS`` set, which leaves every input without a driving cell, propagates the clocks and sets
-their source latency to 0. ``write_timing_model`` would otherwise count the driving cell into the arcs that
-start at a port: a clock's into every arc, a data input's into its setup and hold constraints. The SDC is
+with ``HANDOFF_VIEWS`` set, which leaves every input without a driving cell or load, propagates the clocks
+and sets their source latency to 0. ``write_timing_model`` would otherwise count the driving cell into the
+arcs that start at a port (a clock's into every arc, a data input's into its setup and hold constraints) and
+add an input's load to its pin capacitance. The SDC is
 read in its flow mode, in which paths from ``scan_en`` (and in the top from ``test_mode``) are false and the
 scan paths are timed at the functional period, so there is no separate view of the ``shift`` mode.
 

@@ -22,21 +22,23 @@ The views leave out part of what flat timing sees, in three ways.
    the tile's own capture clock late and its data early for hold, about 131 ps and 30 ps at FF on this
    path. The level above derates the view's clock-to-output arcs as cell delays, which covers them, but
    nothing derates a constraint.
-3. **Parasitics at the boundary (flat timing).** In flat timing each net that crosses a tile's edge carries
-   only the top's part of its wire: the INVx1 that drives ``term_factor[2]`` sees 0.5 fF there against
-   5.8 fF on the view (the tile's own part of the net), and is 10.5 ps faster. The tile's SPEF, read for the
-   copy after the top's, leaves such nets as they are, in either order. So flat timing reads these paths
-   too fast, which is pessimistic for hold at the tile's inputs.
+3. **The input's load.** ``write_timing_model`` adds the SDC's load on an input (``set_load 5``) to the
+   pin's capacitance: ``term_factor[2]`` read 5.82 fF on the view against 0.82 fF of wire and pin inside the
+   tile, and the tile's clock pins 13.58 fF against 8.58 fF. The top's drivers into the tiles therefore saw
+   5 fF too much: the INVx1 in front of ``term_factor[2]`` took 16.8 ps at FF on the view and 6.3 ps in flat
+   timing, which made hold at the tiles' inputs look better on the views.
 
 Fix
 ---
 
-The views are written from the SDC without any driving cell (``HANDOFF_VIEWS`` in both levels' SDCs), and
-``views.tcl`` adds the on-chip variation that flat timing applies inside the level to each setup and hold
-constraint. A hold constraint v on a clock with largest insertion delay C in the view takes 0.05 (2C - v),
-a setup constraint 0.05 (v + 2C) (the derivation is in the script). Using the largest insertion keeps both on
-the safe side. The script stops on a view without a clock insertion delay, or with a constraint that is not
-scalar; both were seen to stop it on altered copies of the FF view.
+The views are written from the SDC without a driving cell or a load on any input (``HANDOFF_VIEWS`` in both
+levels' SDCs; outputs keep their 5 fF, which the arcs' load tables take out again), and ``views.tcl`` adds
+the on-chip variation that flat timing applies inside the level to each setup and hold constraint. A hold
+constraint v on a clock with largest insertion delay C in the view takes 0.05 (2C - v), a setup constraint
+0.05 (v + 2C) (the derivation is in the script). Using the largest insertion keeps both on the safe side.
+The script stops on a view without a clock insertion delay, or with a constraint that is not scalar; both
+were seen to stop it on altered copies of the FF view. Without the input loads the view's constraints are
+the same to the digit, and only the pin capacitances change.
 
 =======================================  ==========  ==========  ===================
 ``term_factor[2]`` hold at FF, fall      Old view    New view    Flat (third pass)
@@ -47,14 +49,29 @@ path slack at FF                         passed      -11.0 ps    -18.3 ps
 path slack at SS                         n/a         +19.5 ps    +4.9 ps
 =======================================  ==========  ==========  ===================
 
-Timed on the new views, the third pass's final top reads hold -11.4 ps at FF (TNS -313.8 ps) and -14.8 ps
-at SS, most of it at the tiles' inputs from the spine's port registers, which the fourth ECO round repairs
-(runs/bcu_top-route-8.rst).
+Timed on the views with the driving cells out and the variation in (the inputs' 5 fF still in), the third
+pass's final top reads hold -11.4 ps at FF (TNS -313.8 ps) and -14.8 ps at SS, most of it at the tiles'
+inputs from the spine's port registers. The fourth ECO round repaired those to +8 ps on these views
+(runs/bcu_top-route-8.rst). With the inputs' 5 fF taken out as well, the fourth round's final top reads
+hold -6.2 ps at FF (TNS -56.3 ps) on 15 tile inputs of slots 3, 4, 11, 12 and 14, and +2.9 ps at SS; the
+fifth round repairs on those views.
 
-Left open
----------
+Flat timing
+-----------
 
-Flat timing's boundary nets (cause 3) keep flat timing from agreeing with the views: on the tiles' outputs
-it reads hold at SS 6.0 ps on ``slot[4].port.result[18]``, where the views read 30.9 ps, and setup on
-``slot[0].tile/stall_q`` 135.7 ps against 78.7 ps. Until each boundary net carries both parts of its wire,
-the agreement is not measured, and the remaining difference at the tiles' outputs is not explained.
+Flat timing joins both levels' parts of each net across a tile's edge: the top's SPEF is read first, and
+each copy's port net is added to the top's net at the pin's node. An early probe that timed the design
+between the two reads saw only the top's part, since OpenSTA keeps a driver's reduced model once made.
+Flat timing did drop the coupling capacitance on the copies' port nodes (up to 0.135 fF a net on 928 of the
+2,707 boundary nets) until the copies were read with ``-keep_capacitive_coupling``. A new item compares, for
+every boundary net, the wire capacitance that flat timing annotates with the sum of both SPEFs' parts
+(``scripts/boundary_caps.py``) and requires each load to be joined to its driver. It passes on the third
+pass's final pair (2,707 nets, largest difference 0.0000 fF) and fails on a tile SPEF with one boundary
+net's part taken out (2,691 of 2,707), on the copies read without the coupling (1,779 of 2,707), and on the
+copies read ahead of the top (0 of 2,707).
+
+On the third pass's final pair, flat timing with the coupling kept reads hold -18.3 ps at FF (TNS -851.3 ps)
+in the functional mode, as before. How closely the corrected views agree with it is measured on the final
+top (runs/bcu_top-route-8.rst). On the tiles' outputs the views with the 5 fF did not agree: hold at SS on ``slot[4].port.result[18]`` reads
++6.0 ps flat and +30.9 ps on the views, setup on ``slot[0].tile/stall_q`` +135.7 ps flat and +78.7 ps on
+the views. The cause of that difference is not traced.

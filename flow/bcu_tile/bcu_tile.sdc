@@ -44,15 +44,15 @@ if {$mode eq "flow"} {
     set_false_path -from [get_ports scan_en]
 }
 
-# Drivers and loads. The hand-off views leave every input undriven, because write_timing_model counts a
-# port's driving cell into the arcs that start there: the clock's into every arc of the view, and a data
-# input's into its setup and hold constraints, where it took about 8 ps off the hold constraints of the
-# tile's inputs at FF against flat timing (runs/views-1.rst).
+# Drivers and loads. The hand-off views leave the inputs undriven and unloaded, because write_timing_model
+# counts a port's driving cell into the arcs that start there (a clock's into every arc, a data input's into
+# its setup and hold constraints) and adds an input's load to its pin capacitance (runs/views-1.rst).
 if {![info exists ::env(HANDOFF_VIEWS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+    set_load 5 [all_inputs]
 }
-set_load 5 [concat [all_inputs] [all_outputs]]
+set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

@@ -11,6 +11,7 @@ set tile_sdc [file join [file dirname [file dirname $script]] bcu_tile bcu_tile.
 
 set sessions {{func slow} {func fast} {shift slow} {shift fast}}
 set corner_names {slow SS fast FF}
+set boundary_table "[file rootname $report]_boundary.txt"
 
 # One session for each mode and corner
 if {![info exists ::env(CHECK_SESSION)]} {
@@ -19,6 +20,18 @@ if {![info exists ::env(CHECK_SESSION)]} {
         append header ", a trial on netlists that are not final"
     }
     puts $header
+
+    # Wire capacitance of each net across a tile boundary, both levels' share, for the sessions to compare
+    file mkdir [file dirname $report]
+    file delete $boundary_table
+    set sum_script [file join [file dirname [file dirname [file dirname $script]]] scripts boundary_caps.py]
+    if {[catch {exec python3 $sum_script $top.spef $tile.spef $tile_module $boundary_table} message]} {
+        regsub {\s*child process exited abnormally$} $message {} message
+        item 0 "boundary capacitance from the SPEF files: [string map {\n { }} $message]"
+    } else {
+        puts $message
+    }
+
     run_sessions $::env(OPENSTA_EXE) $script $report $sessions 7200
     conclude $report $header "flat timing"
 }
@@ -47,16 +60,21 @@ set tiles [get_cells -filter "ref_name == $tile_module" *]
 item [expr {[llength $tiles] > 0}] \
     "$label: [llength $tiles] copies of $tile_module bound to its netlist, [sta::network_leaf_instance_count] cells in all"
 
-# Parasitics: the top's, and the tile's for each copy
+# Parasitics: the top's, and the tile's for each copy. OpenSTA adds a copy's port net to the parasitics of
+# the top's net on the other side of the pin, joined at the pin's node, so the top is read first: reading
+# it later replaces the top's nets, tile parts and all. Nothing may be timed between the reads either,
+# since a copy's read leaves a driver's reduced model as the top alone made it.
 set missing {}
 if {[file exists $top.spef]} {
     read_spef $top.spef
 } else {
     lappend missing $top.spef
 }
+# A coupling capacitor on a copy's port node is dropped unless kept, because that node belongs to the
+# top's net and not to the D_NET that names it
 if {[file exists $tile.spef]} {
     foreach instance $tiles {
-        read_spef -path [get_full_name $instance] $tile.spef
+        read_spef -keep_capacitive_coupling -path [get_full_name $instance] $tile.spef
     }
 } else {
     lappend missing $tile.spef
@@ -182,6 +200,83 @@ if {$mode eq "shift"} {
 }
 if {$tree} {
     set_propagated_clock [all_clocks]
+}
+
+# Each net across a tile boundary carries both levels' wire, joined to its driver. The driver's reduced
+# model holds only what it reaches through resistors, so a part that is missing or left unjoined shows as
+# a shortfall of wire or as a load without an Elmore delay. This comes after the constraints, since a
+# model once reduced is kept and would miss the loads that they set on ports.
+set expected {}
+if {[catch {open $boundary_table} channel]} {
+    item 0 "$label: no boundary capacitance to compare with ($channel)"
+} else {
+    set unread {}
+    foreach line [split [string trim [read $channel] \n] \n] {
+        set fields [split $line " "]
+        if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 1]]} {
+            lappend unread $line
+            continue
+        }
+        dict set expected [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $channel
+    if {[llength $unread] || ![dict size $expected]} {
+        item 0 "$label: unread lines in $boundary_table: [join [lrange $unread 0 2] {; }]"
+    }
+}
+if {[dict size $expected]} {
+    set scene [sta::cmd_scene]
+    set pin_count 0
+    set unconnected 0
+    set checked {}
+    set off {}
+    set worst 0.0
+    foreach instance $tiles {
+        foreach pin [get_pins -of_objects $instance] {
+            incr pin_count
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net in {"" NULL}} {
+                incr unconnected
+                continue
+            }
+            set name [string map {\\ {}} [get_full_name $net]]
+            if {[dict exists $checked $name]} continue
+            dict set checked $name 1
+            if {![dict exists $expected $name]} {
+                lappend off "$name (no D_NET in the top's SPEF)"
+                continue
+            }
+            set drivers [sta::net_driver_pins $net]
+            if {[llength $drivers] != 1} {
+                lappend off "$name ([llength $drivers] drivers)"
+                continue
+            }
+            set driver [lindex $drivers 0]
+            lassign [dict get $expected $name] total top_share tile_share copies
+            set wire [expr {[sta::Net_wire_capacitance $net $scene max] * 1e15}]
+            set difference [expr {abs($wire - $total)}]
+            set worst [expr {max($worst, $difference)}]
+            if {$difference > 0.001} {
+                lappend off [format "%s (%.4f fF, against %.4f fF of the top and %.4f fF of %d tile pins)" \
+                    $name $wire $top_share $tile_share $copies]
+                continue
+            }
+            foreach load [sta::net_load_pins $net] {
+                if {[sta::find_elmore $driver $load rise max] <= 0.0} {
+                    lappend off "$name (load [get_full_name $load] not joined to [get_full_name $driver])"
+                    break
+                }
+            }
+        }
+    }
+    foreach name [dict keys $expected] {
+        if {![dict exists $checked $name]} {
+            lappend off "$name (in the top's SPEF, on no tile pin here)"
+        }
+    }
+    item [expr {![llength $off]}] [format "%s: %d of %d nets across a tile boundary (%d pins, %d unconnected) carry the wire of both SPEFs to 0.001 fF and reach every load, largest difference %.4f fF%s" \
+        $label [expr {[dict size $checked] - [llength $off]}] [dict size $checked] $pin_count $unconnected $worst \
+        [expr {[llength $off] ? ", apart from [join [lrange $off 0 4] {, }]" : ""}]]
 }
 
 # Setup and hold over the whole unit. With no path timed at all, OpenSTA gives a slack of 1e30.
