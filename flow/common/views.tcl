@@ -38,7 +38,7 @@ write_timing_model $view
 # v = C - D + h, setup v = D - C + h), so the derate d adds d (C + D) to either. With D taken from v and the
 # largest insertion of the clock for C, hold takes d (2C - v) and setup d (v + 2C), both on the safe side
 # (runs/views-1.rst).
-proc view_ocv {file derate} {
+proc view_ocv {file derate tree} {
     set channel [open $file]
     set lines [split [read $channel] \n]
     close $channel
@@ -60,7 +60,8 @@ proc view_ocv {file derate} {
             }
         }
     }
-    if {[dict size $insertion] == 0} {
+    # Before the tree the clocks are ideal, and the view's clock tree paths are not an insertion delay
+    if {[dict size $insertion] == 0 && $tree} {
         error "views.tcl: no clock insertion delay in $file"
     }
     # Each scalar setup and hold constraint, by its related clock
@@ -73,10 +74,13 @@ proc view_ocv {file derate} {
         regexp {timing_type : (\w+);} $line -> type
         if {[regexp {^(\s*values\(")([^",]+)("\);\s*)$} $line -> head value tail]
                 && [regexp {^(setup|hold)_} $type -> check]} {
-            if {![dict exists $insertion $related]} {
+            if {!$tree} {
+                set clock 0.0
+            } elseif {[dict exists $insertion $related]} {
+                set clock [dict get $insertion $related]
+            } else {
                 error "views.tcl: no insertion delay for the clock $related in $file"
             }
-            set clock [dict get $insertion $related]
             if {$check eq "hold"} {
                 set add [expr {$derate * max(0.0, 2 * $clock - $value)}]
             } else {
@@ -92,7 +96,7 @@ proc view_ocv {file derate} {
     set channel [open $file w]
     puts -nonewline $channel [join $out \n]
     close $channel
-    puts "views.tcl: on-chip variation added to $changed constraint values, insertion [dict get $insertion]"
+    puts "views.tcl: on-chip variation added to $changed constraint values, insertion [expr {$tree ? $insertion : 0}]"
 }
-view_ocv $view 0.05
+view_ocv $view 0.05 $::clock_tree_built
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
