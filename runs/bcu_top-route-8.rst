@@ -48,18 +48,27 @@ wire                                 965,543 um       n/a              965,675 u
 Sign-off of the fourth round's top
 ----------------------------------
 
-The whole sign-off run on this final top (``--record -j 8``) passed slack in both modes at every corner, with
-the pending rows of the earlier misses then failing as empty (``nothing fails under the pending row
-bcu_top:slack``, the same for ``bcu_top:macros``, whose tile master stage now gives the tiles their final
-LEF). It failed on slew alone::
+The whole sign-off run on this final top (``--record -j 8``) passed lock, size, placement, structure,
+design, grid, equivalence, parasitics, corners, crossings, macros, bench, coverage, power, RTL, LVS,
+constrained, clocks, exceptions, SDC, drop, routing and mutants. Slack passed in both modes at every corner
+(setup +32.3 ps at SS in the functional mode, hold +2.9 ps at SS and +3.7 ps at FF), and the pending rows of
+the earlier misses failed as empty (``nothing fails under the pending row bcu_top:slack``, the same for
+``bcu_top:macros``, now that the tile master stage gives the tiles their final LEF). It failed on slew::
 
     fail slew/func/SS: 12 pins over; worst place10039/A 0.4104 ns (at most 0.32), place9549/A 0.3938 ns
     fail slew/func/TT: 8 pins over; worst place9549/A 0.3855 ns, broadcast_root.gate.icg_c2/SE 0.3774 ns
     fail slew/func/FF: 15 pins over; worst place9549/A 0.3816 ns, broadcast_root.gate.icg_c2/SE 0.3756 ns
 
+We stopped the run in its DRC, after 52 minutes, to give the cores to the fifth round; DRC and gate-level
+simulation did not finish, and nothing was recorded. ``make final-check-top`` passed 29 of 29, the
+gate-level scan shift passed every chain, and the views of the top were written from it.
+
 The round's repair_design had found 37 pins over 288 ps and met them on estimated wires. Each of the pins
 above lies at the far end of a long net that detours round the tiles once routed, so its estimate was short.
 This is the third round in a row whose slew repair held on estimates and missed on the routed wires.
+
+The slack above is on the tile views that still carried the inputs' 5 fF (runs/views-1.rst). Without it,
+the same top reads hold -6.2 ps at FF (TNS -56.3 ps) on 15 tile inputs, in a probe on its extraction.
 
 Fifth round
 -----------
@@ -67,8 +76,11 @@ Fifth round
 ``slew_split.tcl`` reads the slew of every pin on the fourth round's extraction, with the limit lowered to
 288 ps for that report alone, and splits each slow wire where it is routed: a BUFx6f half-way between the
 driver and the slow loads takes them and any load within 15 um of them, and a driver that is itself slow
-hands its loads to a BUFx12f beside it. It found 62 nets with slow loads and 18 slow drivers (80 buffers);
-slots 8's ring inputs, on the longest ring wire, were the worst at 433.8 ps, which sign-off did not list
-since the tile's views give their pins no slew limit. Output ports are left to the chip, whose load the
-SDC's 5 fF only stands for. repair_design then found 55 more pins over 288 ps on the estimates of the new
-wires (70 buffers), and the hold repair added 8 buffers. 190 nets were routed again.
+hands its loads to a BUFx12f beside it. Output ports are left to the chip, whose load the SDC's 5 fF only
+stands for. On the views with the 5 fF it found 62 nets with slow loads and 18 slow drivers, slot 8's ring
+inputs the worst at 433.8 ps (the views give the tiles' pins no slew limit, so sign-off did not list them).
+We stopped that try in its detailed routing and ran the round again on the corrected views, where the tiles'
+inputs no longer weigh 5 fF each: 30 nets with slow loads and 2 slow drivers (32 buffers). repair_design
+then found 23 more pins over 288 ps on the estimates of the new wires (14 buffers), and the hold repair met
+409 endpoints at 8 ps, with ``slot[12].tile/term_factor[6]`` at -6.2 ps the worst. 874 nets were routed
+again, at 12 threads.
