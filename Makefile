@@ -200,10 +200,14 @@ $(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow5
 	$(call eco,bcu_top,shift,5_4_eco_flow5,5_4_eco_shift)
 
 # The tile instances then take a master read from the tile's final LEF, in place of the estimated one that
-# the first round brought up to it (tile_master.tcl), for sign-off's macros check
+# the first round brought up to it (tile_master.tcl), for sign-off's macros check.
+# Last, the drivers of the pins still within 2% of the slew limit on the routed wires take their SLVT flavour,
+# which keeps the wires (slew_vt.tcl)
 $(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_4_eco_shift.odb
 	$(call orfs,bcu_top) TILE_MASTER_INPUT=5_4_eco_shift run RUN_SCRIPT=$(CURDIR)/flow/bcu_top/tile_master.tcl \
 		RUN_LOG_NAME_STEM=5_5_tile_master
+	SIGNOFF_MODE=flow $(call orfs,bcu_top) ECO_SDC=$(CURDIR)/flow/bcu_top/bcu_top.sdc run \
+		RUN_SCRIPT=$(CURDIR)/flow/bcu_top/slew_vt.tcl RUN_LOG_NAME_STEM=5_6_slew_vt
 
 top-final: top-route
 	$(call orfs,bcu_top) finish
