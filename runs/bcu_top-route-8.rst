@@ -84,3 +84,43 @@ inputs no longer weigh 5 fF each: 30 nets with slow loads and 2 slow drivers (32
 then found 23 more pins over 288 ps on the estimates of the new wires (14 buffers), and the hold repair met
 409 endpoints at 8 ps, with ``slot[12].tile/term_factor[6]`` at -6.2 ps the worst. 874 nets were routed
 again, at 12 threads.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1348.        iterations 0 to 5: 1348, 66, 59, 6, 5, 5, then 0
+    [INFO DRT-0267] cpu time = 09:38:59, elapsed time = 00:56:49
+    ECO slow: setup WNS 27.6 ps, TNS 0.0 ps, hold WNS 2.7 ps     routed and extracted
+    ECO fast: setup WNS 181.9 ps, TNS 0.0 ps, hold WNS 2.1 ps
+
+It routed clean (964,317 um of wire). The hook leaves the design-wide slew limit that it set for its report
+at 320 ps, which puts the output ports under a limit that Liberty does not give them; the round's
+repair_design therefore also saw the scan outputs, and left them as they were. On the round's extraction, in
+the functional mode, two pins were still over the limit: ``quarter[0].registers.factor[90]`` D at 323.4 ps
+and ``slot[3].port.gate.icg_c2`` SE at 320.5 ps. The shift round found nothing to repair.
+
+Slew without routing
+--------------------
+
+``slew_vt.tcl`` runs after the tile master stage on ``5_route.odb``, extracts it, and gives the driver of
+each pin over 98% of the limit its SLVT flavour, which has the same footprint and pins, so no wire changes::
+
+    slew_vt slow: setup WNS 27.6 ps, hold WNS 2.7 ps, 2 pins over the slew limit
+    slew_vt: place10326 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, for quarter[0].registers.factor[90]$_DFF_P_/D at 323.42 ps
+    slew_vt: load_slew19167 BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, for slot[3].port.gate.icg_c2/SE at 320.54 ps
+    slew_vt slow: setup WNS 27.6 ps, hold WNS 2.7 ps, 0 pins over the slew limit
+
+Its first try counted five scan outputs (327.6 to 365.8 ps) as misses once its report had set the design-wide
+limit, and stopped; it now lifts that limit again after the report. The script stops if a swap leaves a
+timing miss or a pin over the limit.
+
+===================================  ===============  ===============  ===============
+Flow mode, ECO's extraction          Fourth round,     Fifth round,     After the
+                                     routed           routed           SLVT swaps
+===================================  ===============  ===============  ===============
+views                                inputs 5 fF      corrected        corrected
+setup WNS at SS                      +11.8 ps         +27.6 ps         +27.6 ps
+hold WNS at SS                       +2.9 ps          +2.7 ps          +2.7 ps
+hold WNS at FF                       +3.7 ps          +2.1 ps          +2.1 ps
+pins over 320 ps (functional)        20               2                0
+wire                                 965,675 um       964,317 um       964,317 um
+===================================  ===============  ===============  ===============
