@@ -206,6 +206,8 @@ $(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow5
 $(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_4_eco_shift.odb
 	$(call orfs,bcu_top) TILE_MASTER_INPUT=5_4_eco_shift run RUN_SCRIPT=$(CURDIR)/flow/bcu_top/tile_master.tcl \
 		RUN_LOG_NAME_STEM=5_5_tile_master
+	$(call orfs,bcu_top) ECO_INPUT=5_route run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+		RUN_LOG_NAME_STEM=5_6_extract
 	SIGNOFF_MODE=flow $(call orfs,bcu_top) ECO_SDC=$(CURDIR)/flow/bcu_top/bcu_top.sdc run \
 		RUN_SCRIPT=$(CURDIR)/flow/bcu_top/slew_vt.tcl RUN_LOG_NAME_STEM=5_6_slew_vt
 

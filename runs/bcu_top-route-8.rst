@@ -113,6 +113,18 @@ Its first try counted five scan outputs (327.6 to 365.8 ps) as misses once its r
 limit, and stopped; it now lifts that limit again after the report. The script stops if a swap leaves a
 timing miss or a pin over the limit.
 
+Its second try extracted the database itself and then wrote it, and extraction drops the router's patches
+from the database (the reason why ``extract.tcl`` writes its copy first). The whole sign-off run on that final
+top passed slack (setup +31.0 ps at SS, hold +2.7 ps at SS and +2.1 ps at FF in both modes), electrical (worst
+slew 318.3 ps at ``slot[3].port.gate.icg_c2`` SE at SS), macros, clocks and 16 other checks, but LVS found the
+patches missing::
+
+    fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 22.794 66.375 um,
+    on M2 at 799.134 70.317 um, on M2 at 152.754 72.243 um, on M2 at 659.496 78.957 um, ... and 6 more
+
+We stopped that run. The stage now takes its parasitics from ``extract.tcl`` in a session of its own, and
+writes the database that it read.
+
 ===================================  ===============  ===============  ===============
 Flow mode, ECO's extraction          Fourth round,     Fifth round,     After the
                                      routed           routed           SLVT swaps

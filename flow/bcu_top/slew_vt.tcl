@@ -9,12 +9,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_slew_vt.spef
-write_spef $spef
+# The extraction comes from extract.tcl, in a session of its own, since extracting here would drop the
+# router's patches from the database that this script writes (11 M2 shapes were missing from the GDS of its
+# first version)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract.spef
 }
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
