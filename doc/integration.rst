@@ -303,6 +303,13 @@ hold constraint from 91.4 ps (with the driving cell, without the variation) to 1
 104 ps that flat timing derives from the tile's own paths (runs/views-1.rst). Apply your derates to the
 views' arcs as to any cell, and no derate to their constraints.
 
+On the final top, hold at the tiles' inputs passes on the views and in flat timing of the whole unit
+(``slot[12].tile/term_factor[6]``, the worst before the last ECO round, reads +13.6 ps at FF on the views,
+and no tile input is among flat timing's ten worst boundary paths). At the tiles' outputs they do not agree. The views' clock-to-output arcs read
+hold on the spine's result registers 11.7 ps better than flat timing at FF (``slot[5].port.result[15]``,
++8.2 ps against -3.5 ps) and about 22 ps better at SS, and the cause is not traced (runs/views-1.rst). Time
+paths from a tile's outputs flat, or keep 25 ps of hold margin on them when you time on the views.
+
 Each mode's SDC is written by ``write_sdc`` (``flow/common/mode_sdc.tcl``) after the level's own SDC has
 been read in that mode on the final database and its parasitics at SS, so its port delays are the numbers
 that sign-off times, each referenced to a register clock pin near the mean arrival, with the BUFx4 drivers
