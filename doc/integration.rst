@@ -370,19 +370,12 @@ The chip team's real memory, with its own views at SS and FF, replaces all of th
 Not checked
 -----------
 
-* The top is not signed off. Its whole sign-off run on ``bcu_top final 4`` (runs/bcu_top-signoff-4.txt)
-  failed on hold at FF (-4.6 ps on 3 of 18,916 endpoints), on slew (33 pins over 320 ps at SS, 443.2 ps
-  worst) and on the tile master's obstructions (macros); a third ECO round and the tile master stage are in
-  the flow for them and have not been signed off.
-* The hand-off views of the top in ``build/handoff/bcu_top`` are written from ``bcu_top final 4``, a top
-  that is not signed off.
-* Flat timing of the third pass's final tile and top misses hold by up to 18.3 ps at FF (TNS -851.5 ps) on
-  paths across the tile boundaries, and setup by 2.6 ps at SS on one scan input, where the top's sign-off
-  on the tile's Liberty views reads -4.6 ps of hold at worst and meets setup. The views and flat timing
-  therefore do not yet agree within the 6 ps of hold that the tile keeps for the difference, and the cause
-  has not been traced.
-* Sign-off's DRC on ``bcu_top final 4`` ran on 308 of the die's 1,539 windows and found no violation outside
-  the 19 rules that stock blocks break too (172,299 markers there, not judged); the SRAMs are black boxes
+* The top passes sign-off whole on its final database (runs/bcu_top-signoff-5.txt), but flat timing of the
+  whole unit misses hold by 3.5 ps at FF (TNS -41.2 ps) on the tiles' ``result`` outputs into the spine's
+  port registers of slots 5, 7 and 9, which the top passes on the tile's views (above, under Timing views).
+* ``make signoff`` has not run from a clean checkout; the final databases come from the build of this pass.
+* Sign-off's DRC on the final top ran on 308 of the die's 1,539 windows and found no violation outside
+  the 19 rules that stock blocks break too (172,125 markers there, not judged); the SRAMs are black boxes
   with no layout. The tile's DRC ran on 36 of its 70 windows.
 * The drop was analysed at an assumed bump array, and current density was not judged.
 * Power is the typical corner's with the workload's activity, without glitches. No power at SS was

@@ -136,3 +136,33 @@ hold WNS at FF                       +3.7 ps          +2.1 ps          +2.1 ps
 pins over 320 ps (functional)        20               2                0
 wire                                 965,675 um       964,317 um       964,317 um
 ===================================  ===============  ===============  ===============
+
+Final top
+---------
+
+The stage's third try wrote ``5_route.odb`` with both swaps and the router's patches, and finish and GDS
+followed. On that final top:
+
+* the whole sign-off run (runs/bcu_top-signoff-5.txt) gives SIGNOFF PASS, 29 checks passed and 5 not applicable, in 66 min at 10 threads: setup +31.0 ps and
+  hold +2.7 ps at SS, hold +2.1 ps at FF in both modes, worst slew 318.3 ps, port skew 33.4 ps, clock-pin
+  slew 58.9 ps, DRC 0, LVS, drop 1.57% (10.97 mV), power 131.84 mW; its figures are in runs/signoff.csv;
+* ``make final-check-top`` passes 29 of 29 and the floorplan check 144 of 144, its chain trace now through
+  the routed hold buffers; the gate-level scan shift shifts every chain of the tile and the top;
+* flat timing of the whole unit (``make flat-timing``, 83 passed, 2 failed) meets setup (+19.4 ps at SS,
+  +223.7 ps at FF in the functional mode) and hold at SS (+2.7 ps), and every one of the 2,716 boundary nets
+  carries both levels' wire. It misses hold at FF by 3.5 ps (TNS -41.2 ps) in both modes, on the tiles'
+  ``result`` outputs into the spine's port registers of slots 5, 7 and 9, which the views pass by 8.2 ps
+  and more. Each copy's accumulate loop reads +353.6 ps, each copy's SLVT share 13.5%, and the top's 5.5%
+  (2,384 of 43,251 cells).
+
+=========================================  ==================  ==================
+Whole unit, functional mode                Top on the views    Flat timing
+=========================================  ==================  ==================
+setup WNS at SS                            +31.0 ps            +19.4 ps
+hold WNS at SS                             +2.7 ps             +2.7 ps
+hold WNS at FF                             +2.1 ps             -3.5 ps
+``slot[5].port.result[15]`` hold at FF     +8.2 ps             -3.5 ps
+=========================================  ==================  ==================
+
+The flat misses need a hold buffer each on the top's side of the tiles' result nets, and so another
+routing round, about an hour at this pass's stage times, which this pass did not run.

@@ -62,10 +62,14 @@ bcu_top eco 10    ECO         -30.5 *   -30.5 *   -1.6 *     0            n/a  n
 bcu_top eco 11    ECO         +11.8 *   0 *       +3.7 *     0            n/a  n/a        bcu_top-route-8.rst
 bcu_top eco 12    shift ECO   +781.3 *  0 *       +3.5 *     n/a          n/a  n/a        bcu_top-route-8.rst
 bcu_top final 5   routed      +32.3 @   0 @       +3.7 @     0            n/a  n/a        bcu_top-route-8.rst
+bcu_top eco 13    ECO         +27.6 *   0 *       +2.1 *     0            n/a  n/a        bcu_top-route-8.rst
+bcu_top final 6   routed      +31.0     0         +2.1       0            n/a  n/a        bcu_top-route-8.rst
+bcu_top final 7   routed      +31.0     0         +2.1       0            0    n/a              bcu_top-signoff-5.txt
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 Figures marked @ are sign-off's slack check on the tile views with the inputs' 5 fF still in (runs/views-1.rst),
-from a whole run that was stopped in its DRC once it had failed on slew. Figures marked * are the flow's own mode (scan enable and test mode free), timed by the ECO stage's own
+from a whole run that was stopped in its DRC once it had failed on slew. Final 6 is the top whose slew swaps
+dropped the router's patches: its sign-off run passed slack and failed LVS, and was stopped in its DRC. Figures marked * are the flow's own mode (scan enable and test mode free), timed by the ECO stage's own
 extraction or on global routes, not by sign-off; in the shift ECO row they are the shift mode's. In the
 ECO rows 6 and 8 the worst setup endpoint is the path that only the test mode opens; the worst functional
 endpoint reads -46.7 ps in row 6 and +14.4 ps in row 8. In the top's routed and ECO rows, the Overflow column gives
