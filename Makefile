@@ -203,8 +203,15 @@ $(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow5
 # the first round brought up to it (tile_master.tcl), for sign-off's macros check.
 # Last, the drivers of the pins still within 2% of the slew limit on the routed wires take their SLVT flavour,
 # which keeps the wires (slew_vt.tcl)
-$(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_4_eco_shift.odb
-	$(call orfs,bcu_top) TILE_MASTER_INPUT=5_4_eco_shift run RUN_SCRIPT=$(CURDIR)/flow/bcu_top/tile_master.tcl \
+# The sixth round, in the flow's mode on the shift round's routed database, on the tile's views whose fast
+# corner takes the earliest clock-to-output arrival (runs/views-2.rst): on the views that took the latest,
+# the fifth round's final top passed hold at the tiles' result outputs that flat timing misses by 3.5 ps at
+# FF (runs/bcu_top-route-8.rst).
+$(call results,bcu_top)/5_4_eco_flow6.odb: $(call results,bcu_top)/5_4_eco_shift.odb
+	$(call eco,bcu_top,flow,5_4_eco_shift,5_4_eco_flow6,repair_design,,ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 SLEW_MARGIN=10)
+
+$(call results,bcu_top)/5_route.odb: $(call results,bcu_top)/5_4_eco_flow6.odb
+	$(call orfs,bcu_top) TILE_MASTER_INPUT=5_4_eco_flow6 run RUN_SCRIPT=$(CURDIR)/flow/bcu_top/tile_master.tcl \
 		RUN_LOG_NAME_STEM=5_5_tile_master
 	$(call orfs,bcu_top) ECO_INPUT=5_route run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 		RUN_LOG_NAME_STEM=5_6_extract

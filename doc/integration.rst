@@ -303,12 +303,25 @@ hold constraint from 91.4 ps (with the driving cell, without the variation) to 1
 104 ps that flat timing derives from the tile's own paths (runs/views-1.rst). Apply your derates to the
 views' arcs as to any cell, and no derate to their constraints.
 
-On the final top, hold at the tiles' inputs passes on the views and in flat timing of the whole unit
-(``slot[12].tile/term_factor[6]``, the worst before the last ECO round, reads +13.6 ps at FF on the views,
-and no tile input is among flat timing's ten worst boundary paths). At the tiles' outputs they do not agree. The views' clock-to-output arcs read
-hold on the spine's result registers 11.7 ps better than flat timing at FF (``slot[5].port.result[15]``,
-+8.2 ps against -3.5 ps) and about 22 ps better at SS, and the cause is not traced (runs/views-1.rst). Time
-paths from a tile's outputs flat, or keep 25 ps of hold margin on them when you time on the views.
+``write_timing_model`` also writes each clocked output's arc from the latest arrival at that pin, for hold
+as for setup, and its table sits a few ps above even that. ``views.tcl`` therefore sets each clock-to-output
+table after writing the view: the FF view takes the earliest arrival, so that it serves hold at FF, and the
+SS and TT views take the latest, so that they serve setup. Each table keeps the tool's slope along the load,
+with the value at the load that the tile's own timing sees set to that arrival without derates
+(runs/views-2.rst). Two consequences for your timing on the views:
+
+* The FF view reads setup at the tiles' outputs early by the early-late spread at FF (up to 11.6 ps, on
+  ``scan_out``; 7.0 ps on ``result``). Setup at FF has over 180 ps of slack in the top.
+* The SS view reads hold at the tiles' outputs late by the early-late spread at SS: up to 13.6 ps on
+  ``result``, 17.2 ps on ``ring_out_data``, 21.6 ps on ``scan_out`` and 7.5 ps on ``ring_out_valid``. Time
+  hold at SS on paths from a tile's outputs flat, or keep that much hold margin on them at SS.
+
+On the fifth ECO round's final top, hold at the tiles' inputs passed on the views and in flat timing of the
+whole unit (``slot[12].tile/term_factor[6]``, the worst before that round, read +13.6 ps at FF on the views,
+and no tile input was among flat timing's ten worst boundary paths). With the corrected views the same top's
+sign-off read hold -4.4 ps at FF on ``slot[5].port.result[15]``, where
+flat timing read -3.5 ps and the earlier views +8.2 ps, so that the views now agree with flat timing at the
+tiles' outputs within 1 ps on that path, on the safe side (runs/views-2.rst).
 
 Each mode's SDC is written by ``write_sdc`` (``flow/common/mode_sdc.tcl``) after the level's own SDC has
 been read in that mode on the final database and its parasitics at SS, so its port delays are the numbers

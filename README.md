@@ -6,7 +6,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green, the spine's data, clocks, resets and scan on the north edge and the ring on the short edges), from runs/bcu_tile-route-2.rst. `make tile-picture` draws it again. The routed top of the third pass after its fifth ECO round (807.2 by 187.2 um: the 16 tiles and four SRAMs with their names, the spine with its input and output stages at the west and east ends, pins in green and the clock trunks' wires in red) is in runs/pictures/bcu_top_route.png, from runs/bcu_top-route-8.rst; `make top-write-picture` draws it again.
 
-**Status: the tile and the top each pass sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv); the unit is not released.** The top of the third pass is routed clean on the signed-off tile through five ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst), and its whole sign-off run (runs/bcu_top-signoff-5.txt, flow of commit afb3dd6) passes every check, with the tiles timed by their Liberty views. The project's own flat timing of the whole unit misses hold by -3.5 ps at FF on paths from the tiles' result outputs to the spine's port registers, which the views pass (their clock-to-output arcs read hold there about 12 ps better than flat timing at FF, for a reason not yet traced), so that target stays open. `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made (below). Each figure names its run; the RTL of both levels is frozen at commit 826c943.
+**Status: the tile and the top each pass sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv); the unit is not released.** The top of the third pass is routed clean on the signed-off tile through five ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst), and its whole sign-off run (runs/bcu_top-signoff-5.txt, flow of commit afb3dd6) passes every check, with the tiles timed by their Liberty views. The project's own flat timing of that top misses hold by -3.5 ps at FF on paths from the tiles' result outputs to the spine's port registers, which the views passed: `write_timing_model` writes each clock-to-output arc from the latest arrival, and the fast view now takes the earliest (runs/views-2.rst), on which the same top reads -4.4 ps there. A sixth ECO round repaired those paths on the corrected views and is routed (runs/bcu_top-route-9.rst); its final top has not yet been through sign-off or flat timing, so the figures below are still the fifth round's. `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made (below). Each figure names its run; the RTL of both levels is frozen at commit 826c943.
 
 ## Targets and results
 
@@ -50,6 +50,7 @@ Commits name the flow or RTL that a run used; a figure from a second-pass databa
 - The top: SIGNOFF PASS on the final top of the third pass (runs/bcu_top-signoff-5.txt): setup and hold at every corner in both modes, slew, clocks (port skew and clock-pin slew), DRC, LVS, routing, the drop at the assumed bump array, power, crossings, equivalence, bench, gate-level simulation, mutants, the record and the die-area goal; `make final-check-top` (29 of 29) and the floorplan check (144 of 144) pass on it, and every chain shifts through at gate level.
 - Function: the bench on the RTL, mutants at both levels, coverage, the four-state reset simulation, the reset requirements mapped to bench runs, latency and throughput.
 - The tile's timing views: written without input drivers or loads, and with the tile's own on-chip variation in their setup and hold constraints, so that the top's sign-off reads hold at the tiles' inputs as flat timing does (runs/views-1.rst).
+- The tile's clock-to-output arcs: the fast view takes the earliest arrival and the slow and typical views the latest, where `write_timing_model` takes the latest for every view (runs/views-2.rst).
 - Hand-off tooling: `make handoff` writes both levels' views, the SDC of each mode and a manifest of each level into `build/handoff`.
 
 ## Release 1.0
@@ -82,7 +83,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make tile-place`, `make tile-check` | the tile from RTL to detailed placement, and its checks in both modes |
 | `make tile-final`, `make tile-views` | the tile through clock tree, routing, the ECO stage and GDS, then its LEF, Liberty at SS, FF and TT (one session a corner), netlist, SPEF and SDC in `build/views` |
 | `make tile-place-views`, `make tile-cts-views` | estimated LEF and Liberty of the placed tile or of its tree step (one session a corner, no driver or load on the inputs), for starting the top before the tile is routed |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top with the tile as a hardened block, from synthesis to placement, clock trees, routing (its own global routing stage, then the flow's detailed routing) with five ECO rounds in the flow's mode (the clock balance and clock-pin slew on extracted wires, hold on the tile's views, the scan input wire and the slow wires split where they are routed), a shift-mode round, the tile master and an SLVT swap of the last slow drivers, and GDS |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top with the tile as a hardened block, from synthesis to placement, clock trees, routing (its own global routing stage, then the flow's detailed routing) with five ECO rounds in the flow's mode (the clock balance and clock-pin slew on extracted wires, hold on the tile's views, the scan input wire and the slow wires split where they are routed), a shift-mode round, a sixth round in the flow's mode on the corrected views, the tile master and an SLVT swap of the last slow drivers, and GDS |
 | `make top-write-views`, `make top-write-picture` | the top's views, or its layout picture, from its final database as it stands, without running its stages again |
 | `make final-check-tile`, `make final-check-top`, `make flat-timing` | the project's own checks of a level's final database (SLVT share, utilization, clock skew, insertion and slew, accumulate loop slack) and the flat timing of the whole unit |
 | `make hold-classes` | the hold buffers of the top's tree step counted by the class of their endpoints (scan inputs, SRAM, tile and port inputs, functional D pins) |
@@ -100,7 +101,7 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 
 ## Open
 
-- Flat timing of the whole unit (`make flat-timing` on the final tile and top) misses hold by -3.5 ps at FF (TNS -41.2 ps) in both modes, on the tiles' `result` outputs to the spine's port registers of slots 5, 7 and 9, which the top's sign-off passes on the tile's views. The views' clock-to-output arcs read hold there about 12 ps better than flat timing at FF and 22 ps better at SS; the cause is not traced (runs/views-1.rst), and the fix is a hold buffer on each such net in another ECO round. doc/integration.rst tells the chip team to time those paths flat.
+- Flat timing of the whole unit (`make flat-timing` on the fifth round's final tile and top) misses hold by -3.5 ps at FF (TNS -41.2 ps) in both modes, on the tiles' `result` outputs to the spine's port registers of slots 5, 7 and 9, which the top's sign-off passed on the tile's views. The cause was the views' clock-to-output arcs, written from the latest arrival (runs/views-2.rst); on the corrected views the top reads -4.4 ps there, and the sixth ECO round (runs/bcu_top-route-9.rst) inserted 29 hold buffers and routes to +3.6 ps of hold at FF on its own extraction. Its final top is not yet signed off or timed flat.
 - `make signoff` has not run end to end. It builds the tile and then the top one after the other, about 3 h and 5 h on this machine, which does not fit in a session; starting the top on the tile's estimated views beside the tile's routing, as the third pass did, with the tile's sign-off beside the top's flow, would still take about 9 h by this pass's stage times (the top's routing and each of its five ECO rounds about 1 h, its sign-off about 1 h), so it needs a faster ECO routing or more cores than this machine has.
 - ECO routing time. A round's detailed routing goes over the whole die in its first two iterations (26 to 34 minutes each on the top), however few nets it changes, and a pin that loses its access points restarts it. A trial that held the untouched nets as special wiring stalled at 289 markers, so it is not in the flow (runs/eco_route-1.rst).
 - The slew repair of three ECO rounds in a row met the limit on estimated wires and missed it on the routed ones; the fifth round's split of each slow wire where it is routed, and the SLVT swap after it, closed it (runs/bcu_top-route-8.rst).
