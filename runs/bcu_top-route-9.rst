@@ -48,3 +48,33 @@ before. The swaps took two drivers to their SLVT flavour:
 
 It left five ``scan_out`` ports over the limit in the flow's mode (365.08 ps worst, ``scan_out[56]``),
 since a port has no driver of its own to swap; sign-off times those ports with its own load and driver.
+
+A rebuild started and stopped
+-----------------------------
+
+The first ``make top-orfs-finish`` after the round began again at synthesis: the flow's stage rules list
+the Liberty files among their inputs, and the tile's new views were newer than every stage. It was stopped
+in global placement, after it had rewritten the top's files from ``1_1`` to ``3_2``. The rewritten
+``1_2_yosys.v``, the netlist that sign-off reads, is byte for byte the one of the second pass and of the
+clean-checkout CI run; the rewritten floorplan and placement files are not read by any later stage of this
+top. The files' dates were set back behind the stages after them, and the finish and GDS steps ran by the
+flow's ``do-finish`` and ``do-gds`` targets, which read ``5_route.odb`` alone.
+
+Final top
+---------
+
+Flat timing of the whole unit (``make flat-timing`` on the final tile and the sixth round's final top):
+
+=========================================  ===================  ===================
+Whole unit, functional mode                Fifth round's top    Sixth round's top
+=========================================  ===================  ===================
+setup WNS at SS                            +19.4 ps             +19.6 ps
+hold WNS at SS                             +2.7 ps              +9.0 ps
+setup WNS at FF                            +223.7 ps            +223.4 ps
+hold WNS at FF                             -3.5 ps              +3.6 ps
+worst hold path across a tile boundary     -3.5 ps              +7.0 ps
+=========================================  ===================  ===================
+
+The worst hold path across a tile boundary at FF is now ``slot[5].tile/correct.result[14]`` to
+``slot[5].port.result[14]`` at +7.0 ps. Each copy's accumulate loop reads +353.6 ps at SS, each copy's SLVT
+share 13.5%, and the top's 5.5% (2,384 of 43,489 cells).

@@ -66,6 +66,7 @@ bcu_top eco 13    ECO         +27.6 *   0 *       +2.1 *     0            n/a  n
 bcu_top final 6   routed      +31.0     0         +2.1       0            n/a  n/a        bcu_top-route-8.rst
 bcu_top final 7   routed      +31.0     0         +2.1       0            0    n/a              bcu_top-signoff-5.txt
 bcu_top eco 14    ECO         +29.7 *   0 *       +3.6 *     0            n/a  n/a        bcu_top-route-9.rst
+bcu_top final 8   routed      +30.9     0         +3.6       0            0    6,446 um2  bcu_top-signoff-6.txt
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 Figures marked @ are sign-off's slack check on the tile views with the inputs' 5 fF still in (runs/views-1.rst),

@@ -6,7 +6,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green, the spine's data, clocks, resets and scan on the north edge and the ring on the short edges), from runs/bcu_tile-route-2.rst. `make tile-picture` draws it again. The routed top of the third pass after its fifth ECO round (807.2 by 187.2 um: the 16 tiles and four SRAMs with their names, the spine with its input and output stages at the west and east ends, pins in green and the clock trunks' wires in red) is in runs/pictures/bcu_top_route.png, from runs/bcu_top-route-8.rst; `make top-write-picture` draws it again.
 
-**Status: the tile and the top each pass sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv); the unit is not released.** The top of the third pass is routed clean on the signed-off tile through five ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst), and its whole sign-off run (runs/bcu_top-signoff-5.txt, flow of commit afb3dd6) passes every check, with the tiles timed by their Liberty views. The project's own flat timing of that top misses hold by -3.5 ps at FF on paths from the tiles' result outputs to the spine's port registers, which the views passed: `write_timing_model` writes each clock-to-output arc from the latest arrival, and the fast view now takes the earliest (runs/views-2.rst), on which the same top reads -4.4 ps there. A sixth ECO round repaired those paths on the corrected views and is routed (runs/bcu_top-route-9.rst); its final top has not yet been through sign-off or flat timing, so the figures below are still the fifth round's. `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made (below). Each figure names its run; the RTL of both levels is frozen at commit 826c943.
+**Status: the tile and the top each pass sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv), and the project's flat timing of the whole unit passes; the unit is not released.** The top of the third pass is routed clean on the signed-off tile through six ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst, runs/bcu_top-route-9.rst), and its whole sign-off run (runs/bcu_top-signoff-6.txt, flow of commit b75bbb4) passes every check, with the tiles timed by their Liberty views. The sixth round mended the last flat-timing miss (hold at FF from the tiles' result outputs), which the views had hidden because `write_timing_model` writes clock-to-output arcs from the latest arrival; the fast view now takes the earliest (runs/views-2.rst). `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made (below). Each figure names its run; the RTL of both levels is frozen at commit 826c943.
 
 ## Targets and results
 
@@ -17,22 +17,22 @@ The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 w
 | Hold at FF, tile | WNS >= 0 (6 ps kept for flat timing) | +8.4 ps | runs/bcu_tile-signoff-3.txt | 0ff5e51 |
 | Tile utilization | 62% final | 62.20% | `make final-check-tile`, runs/bcu_tile-route-2.rst | 0ff5e51 |
 | Tile outline | at most 5,800 um2, 1.5:1 | 93.15 x 62.1 um, 5,784.6 um2, 1.50:1 | runs/bcu_tile-signoff-3.txt | 0ff5e51 |
-| Accumulate loop, tile, SS | one cycle | +353.6 ps on the final tile; +353.6 ps in each of the 16 copies in flat timing of the final tile and top (+9,353.6 ps in the shift mode) | `make final-check-tile`, `make flat-timing`, runs/bcu_top-route-8.rst | 0ff5e51, afb3dd6 |
-| SLVT share, tile | at most 25% | 13.5% (3,358 of 24,815 cells), the same in each of the 16 copies of the flat netlist; the top outside the tiles 5.5% (2,384 of 43,251) on the final top | `make final-check-tile`, `make flat-timing`, `make final-check-top` | 0ff5e51, afb3dd6 |
-| Flat timing, whole unit | setup and hold met at SS and FF in both modes | final tile and top: setup +19.4 ps and hold +2.7 ps at SS in the functional mode, setup met at FF; hold -3.5 ps at FF (TNS -41.2 ps) in both modes, from the tiles' `result` outputs to the spine's port registers of slots 5, 7 and 9; every one of the 2,716 boundary nets carries both levels' wire | `make flat-timing`, runs/bcu_top-route-8.rst, runs/views-1.rst | afb3dd6 |
+| Accumulate loop, tile, SS | one cycle | +353.6 ps on the final tile; +353.6 ps in each of the 16 copies in flat timing of the final tile and top (+9,353.6 ps in the shift mode) | `make final-check-tile`, `make flat-timing`, runs/bcu_top-route-9.rst | 0ff5e51, b75bbb4 |
+| SLVT share, tile | at most 25% | 13.5% (3,358 of 24,815 cells), the same in each of the 16 copies of the flat netlist; the top outside the tiles 5.5% (2,384 of 43,489) on the final top | `make final-check-tile`, `make flat-timing`, `make final-check-top` | 0ff5e51, b75bbb4 |
+| Flat timing, whole unit | setup and hold met at SS and FF in both modes | final tile and top: 85 passed, 0 failed; setup +19.6 ps and hold +9.0 ps at SS, setup +223.4 ps and hold +3.6 ps at FF in the functional mode (hold +3.6 ps at FF in the shift mode); worst hold path across a tile boundary +7.0 ps; every one of the 2,716 boundary nets carries both levels' wire | `make flat-timing`, runs/bcu_top-route-9.rst, runs/views-2.rst | b75bbb4 |
 | Tile drop | 1% of 3% | 0.20% (1.39 mV) | runs/bcu_tile-signoff-3.txt | 0ff5e51 |
 | Tile power | (workload) | 4.88 mW at TT | runs/signoff.csv | 0ff5e51 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable (DRC with 0 violations outside the stock blocks' 19 rules, LVS, routing, clocks and the die-area goal among them), figures in runs/signoff.csv | runs/bcu_top-signoff-5.txt | flow afb3dd6 |
-| Core clock, setup at SS, top | WNS >= 0 | +31.0 ps at SS in the functional mode (+165.2 ps at TT, +233.8 ps at FF, +781.3 ps at SS in the shift mode); the scan input path that the third round left at -30.5 ps buffered again | runs/bcu_top-signoff-5.txt, runs/bcu_top-route-8.rst | flow afb3dd6 |
-| Hold at FF, top | WNS >= 0 | +2.1 ps at FF and +2.7 ps at SS in both modes, on the tile views with the tiles' own on-chip variation in their constraints (runs/views-1.rst) | runs/bcu_top-signoff-5.txt | flow afb3dd6 |
-| Top clock groups | within the 50 ps port-skew bar | sign-off's clocks check passes (16 of 16: port skew 33.4 ps, clock-pin slew at every corner and mode) | runs/bcu_top-signoff-5.txt | afb3dd6 |
-| Clock-pin slew, top | at most 60 ps at TT | 58.9 ps worst (clock-pin slew at TT); sign-off's clocks check passes | runs/bcu_top-signoff-5.txt | afb3dd6 |
-| Slew, capacitance and fanout, top | at most 320 ps of slew | met at every corner in both modes, worst 318.3 ps at SS (`slot[3].port.gate.icg_c2` SE); the last two pins over the limit were mended by an SLVT swap of their drivers without routing | runs/bcu_top-signoff-5.txt, runs/bcu_top-route-8.rst | afb3dd6 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable (DRC with 0 violations outside the stock blocks' 19 rules, LVS, routing, clocks and the die-area goal among them), figures in runs/signoff.csv | runs/bcu_top-signoff-6.txt | flow b75bbb4 |
+| Core clock, setup at SS, top | WNS >= 0 | +30.9 ps at SS in the functional mode (+164.5 ps at TT, +233.5 ps at FF, +781.3 ps at SS in the shift mode) | runs/bcu_top-signoff-6.txt | flow b75bbb4 |
+| Hold at FF, top | WNS >= 0 | +3.6 ps at FF and +9.0 ps at SS in both modes, on the tile views with the tiles' own on-chip variation in their constraints and the earliest clock-to-output arrival in the fast view (runs/views-1.rst, runs/views-2.rst) | runs/bcu_top-signoff-6.txt | flow b75bbb4 |
+| Top clock groups | within the 50 ps port-skew bar | sign-off's clocks check passes (16 of 16: port skew 33.4 ps, clock-pin slew at every corner and mode) | runs/bcu_top-signoff-6.txt | b75bbb4 |
+| Clock-pin slew, top | at most 60 ps at TT | 59.0 ps worst (clock-pin slew at TT); sign-off's clocks check passes | runs/bcu_top-signoff-6.txt | b75bbb4 |
+| Slew, capacitance and fanout, top | at most 320 ps of slew | met at every corner in both modes, worst 318.4 ps at SS (`slot[3].port.gate.icg_c2` SE); the last two pins over the limit were mended by an SLVT swap of their drivers without routing | runs/bcu_top-signoff-6.txt, runs/bcu_top-route-9.rst | b75bbb4 |
 | Hold buffers of the top's tree step | few, on long paths | 1,816, 58 of them on scan inputs (6,110 and 3,426 in the second pass) | `make hold-classes`, runs/bcu_top-route-5.rst | 14d5834 |
-| Top global and detailed routing | no overflow, no marker | global routing 505 tracks of overflow around the spine's centre; detailed routing 0 markers after seven iterations (2 h 14 min), and 0 after each of the five ECO rounds (the fourth and fifth 66.6 and 56.8 min); sign-off's routing and LVS checks pass | runs/bcu_top-route-5.rst, runs/bcu_top-route-8.rst, runs/bcu_top-signoff-5.txt | 14d5834, afb3dd6 |
-| Top drop | 2% of 3% | 1.57% (10.97 mV) fed at the assumed bumps on the final top | runs/bcu_top-signoff-5.txt | afb3dd6 |
-| Top outline | at most 154,100 um2, about 5:1 | 807.2 x 187.2 um, 151,108 um2 (sign-off's goals check passes on the final top), 4.3:1; the spine stays 60 um for the routing demand across it (doc/plan.rst) | runs/bcu_top-signoff-5.txt, runs/bcu_top-route-5.rst | afb3dd6, 14d5834 |
-| Unit power | (workload) | 131.84 mW at TT on the final top, with the 16 tiles at their own run's 4.88 mW and the four SRAMs at an estimated 5 mW each | runs/bcu_top-signoff-5.txt | afb3dd6 |
+| Top global and detailed routing | no overflow, no marker | global routing 505 tracks of overflow around the spine's centre; detailed routing 0 markers after seven iterations (2 h 14 min), and 0 after each of the six ECO rounds (the fourth, fifth and sixth 66.6, 56.8 and 56.1 min); sign-off's routing and LVS checks pass | runs/bcu_top-route-5.rst, runs/bcu_top-route-8.rst, runs/bcu_top-route-9.rst, runs/bcu_top-signoff-6.txt | 14d5834, b75bbb4 |
+| Top drop | 2% of 3% | 1.57% (10.97 mV) fed at the assumed bumps on the final top | runs/bcu_top-signoff-6.txt | b75bbb4 |
+| Top outline | at most 154,100 um2, about 5:1 | 807.2 x 187.2 um, 151,108 um2 (sign-off's goals check passes on the final top), 4.3:1; the spine stays 60 um for the routing demand across it (doc/plan.rst) | runs/bcu_top-signoff-6.txt, runs/bcu_top-route-5.rst | b75bbb4, 14d5834 |
+| Unit power | (workload) | 131.85 mW at TT on the final top, with the 16 tiles at their own run's 4.88 mW and the four SRAMs at an estimated 5 mW each | runs/bcu_top-signoff-6.txt | b75bbb4 |
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench`, runs/bench-3.rst | 4c5e791 |
 | Latency | at most 20 cycles | 17 cycles from the limb buffer's read of a coefficient's last residue to its output beat, without backpressure | runs/bench-3.rst | 4c5e791 |
 | Bench on the RTL | every run passes, under 40 s | 15 of 15 checks pass, every reset requirement mapped to a run; 46 s under load, over the 40 s | runs/bench-3.rst | 4c5e791 |
@@ -55,7 +55,7 @@ Commits name the flow or RTL that a run used; a figure from a second-pass databa
 
 ## Release 1.0
 
-Not made. A release needs SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout of the release commit, then `signoff run --release` at both levels. Both levels now pass sign-off from the builds of this pass, but `make signoff` (the tile's and then the top's whole flow, their sign-off runs and the project's own scripts) takes longer than a session on this machine and has not run, and the project's flat timing misses hold at FF by a few ps (Open). What a release would hand off is what `make handoff` writes: for each level GDS, abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the SDC of each mode and MANIFEST.rst, with the integration notes in doc/integration.rst and the interface in doc/interface.rst. Known limitations: see Open.
+Not made. A release needs SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout of the release commit, then `signoff run --release` at both levels. Both levels now pass sign-off from the builds of this pass, but `make signoff` (the tile's and then the top's whole flow, their sign-off runs and the project's own scripts) takes longer than a session on this machine and has not run. What a release would hand off is what `make handoff` writes: for each level GDS, abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the SDC of each mode and MANIFEST.rst, with the integration notes in doc/integration.rst and the interface in doc/interface.rst. Known limitations: see Open.
 
 ## Layout of the repository
 
@@ -101,7 +101,7 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 
 ## Open
 
-- Flat timing of the whole unit (`make flat-timing` on the fifth round's final tile and top) misses hold by -3.5 ps at FF (TNS -41.2 ps) in both modes, on the tiles' `result` outputs to the spine's port registers of slots 5, 7 and 9, which the top's sign-off passed on the tile's views. The cause was the views' clock-to-output arcs, written from the latest arrival (runs/views-2.rst); on the corrected views the top reads -4.4 ps there, and the sixth ECO round (runs/bcu_top-route-9.rst) inserted 29 hold buffers and routes to +3.6 ps of hold at FF on its own extraction. Its final top is not yet signed off or timed flat.
+- The tile's views read hold at SS at the tiles' outputs late by the early-late spread at SS (up to 21.6 ps, on `scan_out`), since the slow view keeps the latest arrival for setup; flat timing covers those paths and passes (runs/views-2.rst, doc/integration.rst).
 - `make signoff` has not run end to end. It builds the tile and then the top one after the other, about 3 h and 5 h on this machine, which does not fit in a session; starting the top on the tile's estimated views beside the tile's routing, as the third pass did, with the tile's sign-off beside the top's flow, would still take about 9 h by this pass's stage times (the top's routing and each of its five ECO rounds about 1 h, its sign-off about 1 h), so it needs a faster ECO routing or more cores than this machine has.
 - ECO routing time. A round's detailed routing goes over the whole die in its first two iterations (26 to 34 minutes each on the top), however few nets it changes, and a pin that loses its access points restarts it. A trial that held the untouched nets as special wiring stalled at 289 markers, so it is not in the flow (runs/eco_route-1.rst).
 - The slew repair of three ECO rounds in a row met the limit on estimated wires and missed it on the routed ones; the fifth round's split of each slow wire where it is routed, and the SLVT swap after it, closed it (runs/bcu_top-route-8.rst).
