@@ -87,7 +87,7 @@ endpoint reads -46.7 ps in row 6 and +14.4 ps in row 8. In the top's routed and 
 the detailed router's last marker count, and DRC is left to sign-off. The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
 on the SRAM's typical-only view, so they are estimates. The rows that name make_signoff-1.rst come from the clean-checkout `make signoff` runs: the first (commit bb21d36) up to the top's detailed placement, the second (commit 99b5d32) as far as it got. Their tile rows match the tile's place 3, cts 3 and route 2 rows: the rebuilt tile's final database is byte-identical to the signed-off one, so route 3 carries route 2's sign-off figures. The top's route 4 was not timed before its ECO rounds. Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
 flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-check-1.rst (the floorplan check),
-four_state-1.rst (the four-state reset simulation), scan_shift-1.rst and scan_shift-2.rst (the scan shift
+four_state-1.rst (the four-state reset simulation), four_state-2.rst (the same simulation catching an unreset STATUS.const_error that the bench sees from one seed only), scan_shift-1.rst and scan_shift-2.rst (the scan shift
 simulation, on the placed top and after the top's clock tree run 6), bench-1.rst
 (the bench brought to the input stage, and the mutants of both levels), bench-2.rst (the bench's core reset
 with constant beats in flight), bench-3.rst (the reset requirements mapped to runs, the latency), bcu_top-signoff-1.txt and bcu_top-signoff-2.txt (the top's whole signoff runs), bcu_top-signoff-3.txt (a partial run, timing, clocks, electrical, LVS and routing, after the second pass's first ECO round), bcu_top-signoff-4.txt (the third pass's whole run after its second ECO round), mutant_proof-1.rst (the proof that the surviving top mutant is equivalent in
