@@ -116,8 +116,53 @@ The tile's sign-off with the release bars ran in the clone beside the top's ECO 
 it, as in CI. So the tile level is signed off, with the release bars, from a clean checkout of 99b5d32. The top
 level is not.
 
-This record was written while the run went on. At 23:30 UTC the top's first ECO round was running, and the
-session's end stops the run there. ``make signoff-continue`` in the same clone picks it up at that round.
+At 23:30 UTC the top's first ECO round was running, and the session's end stopped the run there, in that
+round's detailed routing.
+
+Continuation: ``make signoff-continue``
+---------------------------------------
+
+The run went on in the same clone, still at commit 99b5d32, from 23:55 UTC with::
+
+    make signoff-continue NUM_CORES=14
+
+``scripts/build_levels.sh`` skipped every step whose output was there: the tile's placement, tree step,
+routing, finish and views, and the top's placement, tree step, global and detailed routing. Those stages
+were not run again. The stopped first ECO round had left its extraction and unrouted database but no
+``5_4_eco_flow.odb``, so its rule ran again from the start. The ECO rounds run at 14 threads where the stages
+before them ran at eight, since the other runs of the machine had ended. A rebuild at another thread count
+may route differently.
+
+The tile's other steps of ``make signoff`` do not depend on the top, so they ran beside the ECO rounds in the
+same clone, each as its own make target or command (runs/bcu_tile-signoff-4.txt):
+
+==========================================  ==========  =========================================================
+Step                                        Time        Result
+==========================================  ==========  =========================================================
+``signoff run signoff/bcu_tile.toml -j 2``  65 min      SIGNOFF PASS, 27 passed (the make step runs it without
+(``signoff-tile``)                                      ``-j``)
+``signoff-floorplan-tile``                  under 1 min 28 passed, 0 failed
+``final-check-tile``                        3 min       19 passed, 0 failed
+``signoff-four-state``                      1 min       3 of 3 scenarios pass
+``signoff-mutant-proof``                    1 min       the survivor equivalent, the broken port differs
+==========================================  ==========  =========================================================
+
+The top's ECO rounds, with the ECO's own timing after each round's routing on the extracted wires (functional
+mode, SS setup and hold, FF hold):
+
+=========  =========  ===========================  ==========================  ============  ============
+Round      Time       Markers by iteration         Setup SS / hold SS / FF     Nets routed   Notes
+=========  =========  ===========================  ==========================  ============  ============
+flow 1     69 min     9,934, 589, 424, 48, 30,     -99.1 / -37.2 / -32.8 ps    5,313         detailed
+                      30, 12, 12, 12, 11, 4, 4, 0                                            routing 60 min
+=========  =========  ===========================  ==========================  ============  ============
+
+The signed-off top left its first round at -48.4 ps of setup with hold at FF at -4.6 ps after a second try
+of that round, and five more rounds closed it (runs/bcu_top-route-6.rst to runs/bcu_top-route-9.rst).
+The first round's worst setup path runs from the stall tree's ``group_stall[0]``, clocked from the east
+trunk, to ``slot[0].port.v_valid`` at the west end (-99.1 ps at SS), with 24 BUFx2 cells of the clock
+balance on its launch clock. The worst hold path at FF runs from ``slot[7].port.result[22]`` to
+``output_pipeline.beat[246]`` (-32.8 ps). The later rounds repair on these extracted wires.
 
 Stage times
 -----------
@@ -135,7 +180,7 @@ Top tree step, with its checks             9 min (tree step alone)       12 min
 Top global routing                         24 min                        27 min
 Tile detailed routing                      4 h 17 min                    3 h 12 min
 Top detailed routing                       2 h 14 min                    1 h 41 min
-Top ECO round in the flow's mode (six)     1 h 10 min to 1 h 40 min      not reached
+Top ECO round in the flow's mode (six)     1 h 10 min to 1 h 40 min      69 min (first, 14 threads)
 Top ECO round in shift mode                2 min                         not reached
 Top finish and GDS                         about 30 min                  not reached
 Tile sign-off, whole                       41 min at three threads       37 min at four threads
