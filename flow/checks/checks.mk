@@ -21,7 +21,7 @@ check_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: final-check-tile final-check-top hold-classes flat-timing signoff signoff-build
 .PHONY: signoff-tile signoff-top signoff-floorplan-tile signoff-floorplan-top signoff-four-state signoff-scan-shift
-.PHONY: signoff-mutant-proof signoff-continue
+.PHONY: signoff-mutant-proof signoff-tile-mutant-proof signoff-continue
 
 final-check-tile:
 	CHECK_DESIGN=$(abspath $(TILE_DATABASE)) CHECK_REPORT=$(CHECKS)/bcu_tile/final_check.txt \
@@ -48,7 +48,8 @@ flat-timing:
 # The whole sign-off run. It starts from empty flow folders, so that nothing built earlier is signed off,
 # and it runs every check even after a failure, failing at the end.
 SIGNOFF_STEPS := signoff-build signoff-tile signoff-top signoff-floorplan-tile signoff-floorplan-top \
-	final-check-tile final-check-top flat-timing signoff-four-state signoff-scan-shift signoff-mutant-proof
+	final-check-tile final-check-top flat-timing signoff-four-state signoff-scan-shift signoff-mutant-proof \
+	signoff-tile-mutant-proof
 
 signoff:
 	@failed=""; \
@@ -101,3 +102,7 @@ signoff-scan-shift:
 # Outside CI, since sby comes with the machine image and Debian has no package of it
 signoff-mutant-proof:
 	bash scripts/mutant_proof.sh
+
+# The tile's surviving mutants: a kill, two reset proofs and two steps of a third (runs/mutant_proof-2.rst)
+signoff-tile-mutant-proof:
+	bash scripts/tile_mutant_proof.sh
