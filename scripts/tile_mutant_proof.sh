@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The tile's four surviving mutants: the reset proofs of the two reset mutants, the kill of the quotient tree
-# node stuck at 0, and the two decidable steps for the node stuck at 1, each beside an input on which it must fail
+# node stuck at 0, and the steps for the node stuck at 1 that a solver decides, each beside an input on which it
+# must fail
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -94,6 +95,11 @@ changed_copy rtl/bcu_tile_barrett.sv "$out/copies/bcu_tile_barrett_changed.sv" b
 changed_copy rtl/bcu_tile.sv "$out/copies/bcu_tile_quotient.sv" bcu_tile \
   "bcu_tile_barrett_changed barrett (" \
   -e 's/^  bcu_tile_barrett barrett (/  bcu_tile_barrett_changed barrett (/'
+
+# Known to differ: stage 11 without its r - 2p candidate
+changed_copy rtl/bcu_tile_barrett.sv "$out/copies/bcu_tile_barrett_two_candidates.sv" bcu_tile_barrett \
+  "if (1'b0) begin" \
+  -e "s/if (!less_two_negative) begin/if (1'b0) begin/"
 
 # Reset proofs, two processes at a time
 reset_sby=tb/formal/tile_reset_miter.sby
@@ -211,6 +217,108 @@ else
   miss "bound_bit27: no counterexample ($out/bound/bit27.log)"
 fi
 
+# Remainder of survivor 30. x - q3 * p lies in [0, 3p) for the original q3 and for the raised one, which
+# also fits its 34-bit register, so stage 10's sum modulo 2^34 is the exact remainder. The same bound at 2p
+# and the quotient raised by 2^27 must fail.
+for bound in tile_remainder_bound tile_remainder_raised_bound; do
+  [ -f "tb/formal/$bound.smt2" ] || fail "tb/formal/$bound.smt2 not found"
+done
+grep -q '(>= r (\* 3 p))' tb/formal/tile_remainder_bound.smt2 || fail "tile_remainder_bound.smt2: no bound of 3p"
+grep -q '(+ (\* xh mu) 2)' tb/formal/tile_remainder_raised_bound.smt2 || fail "tile_remainder_raised_bound.smt2: no raised quotient"
+sed 's/(>= r (\* 3 p))/(>= r (* 2 p))/' tb/formal/tile_remainder_bound.smt2 > "$out/bound/remainder_twice.smt2"
+sed 's/(+ (\* xh mu) 2)/(+ (* xh mu) 134217728)/g' tb/formal/tile_remainder_raised_bound.smt2 \
+  > "$out/bound/remainder_bit27.smt2"
+timeout $solver_seconds z3 -T:$solver_seconds tb/formal/tile_remainder_bound.smt2 > "$out/bound/remainder.log" 2>&1
+timeout $solver_seconds z3 -T:$solver_seconds tb/formal/tile_remainder_raised_bound.smt2 \
+  > "$out/bound/remainder_bit1.log" 2>&1
+timeout $solver_seconds z3 -T:$solver_seconds "$out/bound/remainder_twice.smt2" > "$out/bound/remainder_twice.log" 2>&1
+timeout $solver_seconds z3 -T:$solver_seconds "$out/bound/remainder_bit27.smt2" > "$out/bound/remainder_bit27.log" 2>&1
+for task in remainder remainder_bit1 remainder_twice remainder_bit27; do
+  echo "bound_$task: $(head -n 1 "$out/bound/$task.log")"
+done
+if [ "$(head -n 1 "$out/bound/remainder.log")" = unsat ]; then
+  pass "bound_remainder: 0 <= x - q3 * p < 3p for every p, its mu and every x"
+else
+  miss "bound_remainder: not proven ($out/bound/remainder.log)"
+fi
+if [ "$(head -n 1 "$out/bound/remainder_bit1.log")" = unsat ]; then
+  pass "bound_remainder_bit1: with 2 added, q3 fits 34 bits and 0 <= x - q3 * p < 3p < 2^34"
+else
+  miss "bound_remainder_bit1: not proven ($out/bound/remainder_bit1.log)"
+fi
+if [ "$(head -n 1 "$out/bound/remainder_twice.log")" = sat ]; then
+  pass "bound_remainder_twice: x - q3 * p can reach 2p, as it must"
+else
+  miss "bound_remainder_twice: no counterexample ($out/bound/remainder_twice.log)"
+fi
+if [ "$(head -n 1 "$out/bound/remainder_bit27.log")" = sat ]; then
+  pass "bound_remainder_bit27: with 2^27 added, x - q3 * p can leave [0, 3p), as it must"
+else
+  miss "bound_remainder_bit27: no counterexample ($out/bound/remainder_bit27.log)"
+fi
+
+# Stage 11 cut at the remainder registers, which become free inputs. It must give r mod p for every r below
+# 3p, and fail with r up to 4p and without the r - 2p candidate.
+for task in stage four two_candidates; do
+  mkdir -p "$out/stage_$task"
+  barrett=rtl/bcu_tile_barrett.sv
+  miter=tb/formal/tile_remainder_stage_miter.sv
+  parameter=""
+  case $task in
+    four)
+      parameter="-G BOUND=4"
+      ;;
+    two_candidates)
+      barrett=$out/copies/bcu_tile_barrett_two_candidates.sv
+      miter=$out/stage_$task/tile_remainder_stage_miter.sv
+      sed 's/^  bcu_tile_barrett barrett (/  bcu_tile_barrett_changed barrett (/' \
+        tb/formal/tile_remainder_stage_miter.sv > "$miter"
+      grep -q '^  bcu_tile_barrett_changed barrett (' "$miter" || fail "$miter: the substitution did not take"
+      ;;
+  esac
+  cat > "$out/stage_$task/miter.ys" <<EOF
+read_slang --top tile_remainder_stage_miter $parameter --single-unit --ignore-timing --timescale 1ns/1ps tb/models/ICGx1_ASAP7_75t_L.sv rtl/bcu_clock_gate.sv $barrett rtl/bcu_tile_adder.sv rtl/bcu_tile_carry.sv rtl/bcu_tile_csa_tree.sv $miter
+setattr -unset keep_hierarchy -unset keep
+setattr -mod -unset keep_hierarchy -unset keep
+hierarchy -top tile_remainder_stage_miter
+proc
+flatten
+select -assert-count 2 w:barrett.remainder_sum w:barrett.remainder_carry
+expose -input w:barrett.remainder_sum w:barrett.remainder_carry
+opt
+chformal -lower
+select -assert-none t:\$dff t:\$dlatch t:\$mul
+select -assert-count 1 t:\$assert
+techmap
+opt -fast
+aigmap
+opt_clean
+write_aiger -B -map $out/stage_$task/miter.aim $out/stage_$task/miter.aig
+EOF
+  timeout $solver_seconds yosys -q -l "$out/stage_$task/yosys.log" -s "$out/stage_$task/miter.ys" > /dev/null 2>&1 \
+    || miss "stage_$task: Yosys did not write the miter ($out/stage_$task/yosys.log)"
+  # The cut must leave exactly the two remainder rows and the modulus as the inputs that the logic reads
+  cut_inputs=$(grep -c -E '^input [0-9]+ [0-9]+ barrett\.remainder_(sum|carry)$' "$out/stage_$task/miter.aim" 2> /dev/null)
+  [ "${cut_inputs:-0}" -eq 68 ] \
+    || miss "stage_$task: the remainder registers are not cut into 68 inputs ($out/stage_$task/miter.aim)"
+  timeout $solver_seconds yosys-abc -c "read $out/stage_$task/miter.aig; print_stats; iprove -v" \
+    > "$out/stage_$task/abc.log" 2>&1
+  echo "stage_$task: exit $?, $(grep -E '^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)' "$out/stage_$task/abc.log")"
+done
+
+if grep -q '^UNSATISFIABLE' "$out/stage_stage/abc.log"; then
+  pass "stage_stage: stage 11 gives r mod p and r mod p - p for every r below 3p and every p"
+else
+  miss "stage_stage: not proven ($out/stage_stage/abc.log)"
+fi
+for task in four two_candidates; do
+  if grep -q '^SATISFIABLE' "$out/stage_$task/abc.log"; then
+    pass "stage_$task: stage 11 gives a wrong term, as it must"
+  else
+    miss "stage_$task: no counterexample ($out/stage_$task/abc.log)"
+  fi
+done
+
 # Kill of survivor 0: p = 2^30 + 3 (tile 0 of the bench's bases), y = 4249954 and f = 277499578 give a reduced
 # term of 1073448384, which the changed tile gets wrong. With the unchanged tree the results must agree.
 kill_vector="+modulus=1073741827 +residue=4249954 +factor=277499578"
@@ -239,9 +347,9 @@ else
   miss "kill_unchanged: the control run did not agree ($out/kill_unchanged/run.log)"
 fi
 
-# The remainder stages are not in any of these checks, so survivor 30 stays open as a proof
-echo "OPEN tile_mutant_proof bit1: survivor 30 is not proven equivalent here, since no check covers the remainder" \
-  "stages with the raised quotient"
+# Survivor 30 stays open as a proof, because the multipliers of stages 8 to 10 are taken as forming their products
+echo "OPEN tile_mutant_proof bit1: survivor 30 is equivalent only if the quotient tree and stage 9 form" \
+  "(x >> 30) * mu and stage 10 forms x - q3 * p modulo 2^34 for every q3, which no check here proves"
 echo "tile_mutant_proof: $((SECONDS - start)) s"
 [ $failed -eq 0 ] || fail "see above"
 echo "PASS tile_mutant_proof: every check above, with survivor 30 still open"
