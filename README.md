@@ -97,7 +97,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make signoff-continue` | the same, but it does not clear the folders. It picks up a build that stopped at its first missing stage; the stages that it skips are not run again |
 | `scripts/four_state.sh`, `scripts/scan_shift.sh` | the four-state reset simulation (Icarus) and the scan shift simulation of every chain at gate level |
 | `scripts/mutant_proof.sh` | the proof that the surviving top mutant is equivalent in the functional mode, and the same proof on a known-bad spine port, which must fail (SymbiYosys, in CI and in `make signoff`) |
-| `scripts/tile_mutant_proof.sh` | the tile's four surviving mutants: a vector that kills one in the tile alone, proofs that the two reset mutants are equivalent after the minimum reset, and two of the three steps that would make the fourth equivalent, each beside a bad input that must fail (SymbiYosys, z3, Icarus; in `make signoff`) |
+| `scripts/tile_mutant_proof.sh` | the tile's four surviving mutants: a vector that kills one in the tile alone, proofs that the two reset mutants are equivalent after the minimum reset, and for the fourth the steps that do not rest on the multipliers' products, each beside a bad input that must fail (SymbiYosys, z3, Icarus; in `make signoff`) |
 | `python3 model/make_cases.py` | writes the bench's vectors again |
 | `openroad -python -exit scripts/bumps.py DB signoff/bcu_top.bumps.toml` | writes the drop analysis's feed points at the assumed bump array from the top's M9 straps (a generated file) |
 
