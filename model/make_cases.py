@@ -311,11 +311,19 @@ def single_block(extra):
     return block
 
 
+# At p = 2^30 + 3 this product leaves x mod p 293,443 below p with an exact q3, and the low 34 bits of
+# (x >> 30) * mu lie 52,721,520 below a multiple of 2^34. A quotient tree that adds 2^27 too much there
+# makes q3 one high, so r goes negative and the term comes out as 2^32 - 293,443.
+QUOTIENT_FACTOR = 277499578
+QUOTIENT_RESIDUE = 4249954
+
+
 def case_single():
     config = CONFIGS["l1"]
     store = model.ConstantStore()
     stream = model.Stream(config, store)
     state_a = random_factors()
+    state_a[0] = QUOTIENT_FACTOR
     state_b = random_factors()
     edges = []
     for v in (1, 2, 3):
@@ -327,6 +335,13 @@ def case_single():
         single_block([[model.MASK32], [0]] * 3),
         single_block([]),
     ]
+
+    # Written over a random coefficient after the draw, so that the later cases keep their random values
+    blocks[0][10] = [QUOTIENT_RESIDUE]
+    assert config.targets[0] == model.LOW_MODULUS
+    remainder, reduced = model.barrett(QUOTIENT_RESIDUE * QUOTIENT_FACTOR, config.targets[0], config.mus[0])
+    assert remainder == reduced == 1073448384
+
     stream.segment()
     stream.constant_word(32, state_a)
     stream.segment()
@@ -341,7 +356,9 @@ def case_single():
     stream.constant(64, model.constant_beats(32, state_a)[0][1])
     write_case("single", stream, "config l1 (ModDown word 32 with random factors); segment 0 loads "
                "factors A, 1 is four blocks under A, 2 changes tiles 0 to 7 to factors B, 3 is the "
-               "same blocks under B, 4 returns to A")
+               "same blocks under B, 4 returns to A; tile 0's factor 277499578 under A and residue "
+               "4249954 in coefficient 10 of block 0 give a term of 1073448384 at p = 2^30 + 3, "
+               "just below p with an exact quotient")
 
 
 def case_stop():

@@ -213,9 +213,11 @@ Not covered
 
 * Survivor 30 is proven equivalent only on the condition that the quotient tree with stage 9 and stage 10's
   remainder tree form their products. No check here proves those two multipliers, so it stays a survivor.
-* Survivor 0's kill is not yet a bench vector, so sign-off's mutants check still counts it as a survivor.
+* Survivor 0's kill became a bench vector in case ``single`` after this run, and sign-off's mutants check
+  now catches it (runs/bench-4.rst).
 * The reset proofs hold in the functional mode only (``scan_en`` at 0, ``test_mode`` constant), from one
   port reset of at least 9 or 10 cycles, with the ring idle. The registers without a reset are covered only by
   the argument above.
 * ``scripts/tile_mutant_proof.sh`` runs in ``make signoff`` (``make signoff-tile-mutant-proof``, 70 s before
-  the remainder checks) and not in CI, since it needs SymbiYosys, as ``scripts/mutant_proof.sh`` does.
+  the remainder checks) and in CI beside ``scripts/mutant_proof.sh``; CI installs z3 from Debian and takes
+  SymbiYosys from the machine image.

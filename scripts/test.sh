@@ -70,6 +70,7 @@ background_step top_function signoff run signoff/bcu_top.toml --only lock,design
 background_step tile_coverage signoff run signoff/bcu_tile.toml --only coverage --out "$out/tile_coverage"
 background_step top_coverage signoff run signoff/bcu_top.toml --only coverage --out "$out/top_coverage"
 background_step mutant_proof scripts/mutant_proof.sh
+background_step tile_mutant_proof scripts/tile_mutant_proof.sh
 
 # Four-state simulation of the resets: no control state unknown after either reset's wait
 step four_state scripts/four_state.sh

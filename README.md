@@ -36,7 +36,7 @@ The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 w
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench`, runs/bench-3.rst | 4c5e791 |
 | Latency | at most 20 cycles | 17 cycles from the limb buffer's read of a coefficient's last residue to its output beat, without backpressure | runs/bench-3.rst | 4c5e791 |
 | Bench on the RTL | every run passes, under 40 s | 15 of 15 checks pass, every reset requirement mapped to a run; 46 s under load, over the 40 s | runs/bench-3.rst | 4c5e791 |
-| Mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 20 of 20 (the survivor proven equivalent in the functional mode), tile 28 of 30 and 18 of 20 | runs/bench-1.rst, runs/mutant_proof-1.rst, CI | 826c943 |
+| Mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 20 of 20 (the survivor proven equivalent in the functional mode), tile 29 of 30 and 18 of 20 (two survivors proven equivalent after the minimum reset, one open) | runs/bench-4.rst, runs/mutant_proof-1.rst, runs/mutant_proof-2.rst, CI | RTL 826c943, bench cases of this commit's parent |
 | Coverage | 90% of lines and branches | top 100% and 99.5%, tile 100% and 100%, no exclusions | `signoff run --only coverage`, CI | 826c943 |
 | Reset behaviour, four-state | no control output unknown after reset | passes in three reset orders | runs/four_state-1.rst | 826c943 |
 | Scan chains | every flop on a chain, none over about 1,000 | 76 chains, 38,061 flops, longest 662; every chain shifts through on the third pass's tile and top after its tree step | runs/scan_shift-2.rst, runs/bcu_top-route-5.rst | 14d5834 |
@@ -83,7 +83,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: lock, design, bench, mutants and coverage at both levels, the proof of the top's surviving mutant, the four-state reset simulation, the tile through placement with the flow's checks, `signoff run --early` on both levels, and the floorplan and scan check |
+| `make test` | the CI test command: lock, design, bench, mutants and coverage at both levels, the proof of the top's surviving mutant, the checks of the tile's surviving mutants, the four-state reset simulation, the tile through placement with the flow's checks, `signoff run --early` on both levels, and the floorplan and scan check |
 | `make`, `make handoff` | both levels to their final databases, then the hand-off in `build/handoff`: for each level GDS, LEF, Liberty at SS, FF and TT (one session a corner, no driver or load on the inputs, the level's own on-chip variation in the input constraints), netlist, SPEF, the SDC of each mode (`flow/common/mode_sdc.tcl`) and MANIFEST.rst (`scripts/manifest.py`) |
 | `make handoff-write` | the hand-off folders from the final databases and views as they stand, without running their stages |
 | `make tile-place`, `make tile-check` | the tile from RTL to detailed placement, and its checks in both modes |
@@ -97,7 +97,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make signoff-continue` | the same, but it does not clear the folders. It picks up a build that stopped at its first missing stage; the stages that it skips are not run again |
 | `scripts/four_state.sh`, `scripts/scan_shift.sh` | the four-state reset simulation (Icarus) and the scan shift simulation of every chain at gate level |
 | `scripts/mutant_proof.sh` | the proof that the surviving top mutant is equivalent in the functional mode, and the same proof on a known-bad spine port, which must fail (SymbiYosys, in CI and in `make signoff`) |
-| `scripts/tile_mutant_proof.sh` | the tile's four surviving mutants: a vector that kills one in the tile alone, proofs that the two reset mutants are equivalent after the minimum reset, and for the fourth the steps that do not rest on the multipliers' products, each beside a bad input that must fail (SymbiYosys, z3, Icarus; in `make signoff`) |
+| `scripts/tile_mutant_proof.sh` | the tile's four surviving mutants: a vector that kills one in the tile alone, proofs that the two reset mutants are equivalent after the minimum reset, and for the fourth the steps that do not rest on the multipliers' products, each beside a bad input that must fail (SymbiYosys, z3, Icarus; in CI and in `make signoff`) |
 | `python3 model/make_cases.py` | writes the bench's vectors again |
 | `openroad -python -exit scripts/bumps.py DB signoff/bcu_top.bumps.toml` | writes the drop analysis's feed points at the assumed bump array from the top's M9 straps (a generated file) |
 
@@ -125,4 +125,4 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 - The bench's runs take 46 s under load against the 40 s aimed at (signoff/pending).
 - A planted fault in the reset of STATUS.const_error fails the bench's reset runs from one random-reset seed only (seed 3 of 1 to 4). The four-state reset simulation, which starts from X and runs in CI, fails it in all three scenarios (runs/four_state-2.rst), so it is the check for a missing reset on the registers that it lists; the bench alone still depends on the seed.
 - The reset synchronizers' flops (four synchronizers, eight flops) are asynchronous-reset flops with no scan twin and stay off the chains, as do the first stages of the three data synchronizers.
-- One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in CI and in `make signoff`. Debian has no package of SymbiYosys, so `.ci/run` stops when the machine image lacks `sby`, as it does for the other EDA tools. The tile's sign-off leaves four survivors (runs/mutant_proof-2.rst, `scripts/tile_mutant_proof.sh`): the two that hold the tile's core reset off are proven equivalent in the functional mode after the interface's 16-cycle reset; one node of the quotient's carry-save tree stuck at 0 is killed by a product at p = 2^30 + 3 in the tile alone, which the bench's cases do not yet hold; another node stuck at 1 adds exactly 2 to the quotient product, and the Barrett bounds and the remainder stage that absorb it are proven, but its equivalence rests on the two multipliers' products, which SAT did not decide, so it stays open. The bar is met at both levels.
+- One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in CI and in `make signoff`. Debian has no package of SymbiYosys, so `.ci/run` stops when the machine image lacks `sby`, as it does for the other EDA tools. The tile's sign-off left four survivors (runs/mutant_proof-2.rst, `scripts/tile_mutant_proof.sh`): the two that hold the tile's core reset off are proven equivalent in the functional mode after the interface's 16-cycle reset; one node of the quotient's carry-save tree stuck at 0 is killed by a product at p = 2^30 + 3, which case `single` now holds, so sign-off catches it (tile 29 of 30, runs/bench-4.rst); another node stuck at 1 adds exactly 2 to the quotient product, and the Barrett bounds and the remainder stage that absorb it are proven, but its equivalence rests on the two multipliers' products, which SAT did not decide, so it stays open. The bar is met at both levels.
