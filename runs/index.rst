@@ -91,4 +91,4 @@ four_state-1.rst (the four-state reset simulation), four_state-2.rst (the same s
 simulation, on the placed top and after the top's clock tree run 6), bench-1.rst
 (the bench brought to the input stage, and the mutants of both levels), bench-2.rst (the bench's core reset
 with constant beats in flight), bench-3.rst (the reset requirements mapped to runs, the latency), bcu_top-signoff-1.txt and bcu_top-signoff-2.txt (the top's whole signoff runs), bcu_top-signoff-3.txt (a partial run, timing, clocks, electrical, LVS and routing, after the second pass's first ECO round), bcu_top-signoff-4.txt (the third pass's whole run after its second ECO round), mutant_proof-1.rst (the proof that the surviving top mutant is equivalent in
-the functional mode), mutant_proof-2.rst (the tile's four surviving mutants: one killed in the tile alone, two proven equivalent, one open).
+the functional mode), mutant_proof-2.rst (the tile's four surviving mutants: one killed, two proven equivalent, one open), bench-4.rst (the killing product in case single; tile mutants 29 of 30).
