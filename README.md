@@ -122,7 +122,7 @@ The RTL of both levels is frozen at commit 826c943. The runs of this pass (the t
 - The core scan chains keep their order: chain 8 starts at the output buffer's east end, 805 um from its scan-in pin, and its wire is buffered every 58 um (signoff/pending).
 - The bumps are assumed (doc/plan.rst); the chip team's bump map replaces them.
 - Synthesis merges the reset trees' level-1 registers despite their `(* keep *)`, so one register drives the reset of all 16 tiles; the static buffer tree carries it and its timing passes (signoff/pending).
-- The bench's runs take 46 s under load against the 40 s aimed at (signoff/pending).
+- The bench's runs took 46 s, 41.6 s and 32.3 s in the last three measurements under changing load, against the 40 s aimed at (signoff/pending).
 - A planted fault in the reset of STATUS.const_error fails the bench's reset runs from one random-reset seed only (seed 3 of 1 to 4). The four-state reset simulation, which starts from X and runs in CI, fails it in all three scenarios (runs/four_state-2.rst), so it is the check for a missing reset on the registers that it lists; the bench alone still depends on the seed.
 - The reset synchronizers' flops (four synchronizers, eight flops) are asynchronous-reset flops with no scan twin and stay off the chains, as do the first stages of the three data synchronizers.
 - One top mutant survives (term_last of the spine register beside tile 7 stuck at 1). `scripts/mutant_proof.sh` proves it equivalent in the functional mode with SymbiYosys (abc pdr), on a miter of tile 7's path with the RTL's spine port and the mutant, and the same proof fails on a spine port that is known to differ (runs/mutant_proof-1.rst). The scan shift mode is not covered. The script runs in CI and in `make signoff`. Debian has no package of SymbiYosys, so `.ci/run` stops when the machine image lacks `sby`, as it does for the other EDA tools. The tile's sign-off left four survivors (runs/mutant_proof-2.rst, `scripts/tile_mutant_proof.sh`): the two that hold the tile's core reset off are proven equivalent in the functional mode after the interface's 16-cycle reset; one node of the quotient's carry-save tree stuck at 0 is killed by a product at p = 2^30 + 3, which case `single` now holds, so sign-off catches it (tile 29 of 30, runs/bench-4.rst); another node stuck at 1 adds exactly 2 to the quotient product, and the Barrett bounds and the remainder stage that absorb it are proven, but its equivalence rests on the two multipliers' products, which SAT did not decide, so it stays open. The bar is met at both levels.
