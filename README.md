@@ -35,8 +35,8 @@ The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 w
 | Unit power | (workload) | 131.85 mW at TT on the final top, with the 16 tiles at their own run's 4.88 mW and the four SRAMs at an estimated 5 mW each | runs/bcu_top-signoff-6.txt | b75bbb4 |
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench`, runs/bench-3.rst | 4c5e791 |
 | Latency | at most 20 cycles | 17 cycles from the limb buffer's read of a coefficient's last residue to its output beat, without backpressure | runs/bench-3.rst | 4c5e791 |
-| Bench on the RTL | every run passes, under 40 s | 15 of 15 checks pass, every reset requirement mapped to a run; 46 s under load, over the 40 s | runs/bench-3.rst | 4c5e791 |
-| Mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 20 of 20 (the survivor proven equivalent in the functional mode), tile 29 of 30 and 18 of 20 (two survivors proven equivalent after the minimum reset, one open) | runs/bench-4.rst, runs/mutant_proof-1.rst, runs/mutant_proof-2.rst, CI | RTL 826c943, bench cases of this commit's parent |
+| Bench on the RTL | every run passes, under 40 s | top 15 of 15 and tile 14 of 14 checks pass with the new case, every reset requirement mapped to a run; 46 s, 41.6 s and 32.3 s in three runs under changing load, so the 40 s is not shown to hold | runs/bench-3.rst, runs/bench-4.rst | 4c5e791, bench cases of f42715c |
+| Mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 20 of 20 (the survivor proven equivalent in the functional mode), tile 29 of 30 and 18 of 20 (two survivors proven equivalent after the minimum reset, one open) | runs/bench-4.rst, runs/mutant_proof-1.rst, runs/mutant_proof-2.rst, CI | RTL 826c943, bench cases of f42715c |
 | Coverage | 90% of lines and branches | top 100% and 99.5%, tile 100% and 100%, no exclusions | `signoff run --only coverage`, CI | 826c943 |
 | Reset behaviour, four-state | no control output unknown after reset | passes in three reset orders | runs/four_state-1.rst | 826c943 |
 | Scan chains | every flop on a chain, none over about 1,000 | 76 chains, 38,061 flops, longest 662; every chain shifts through on the third pass's tile and top after its tree step | runs/scan_shift-2.rst, runs/bcu_top-route-5.rst | 14d5834 |
