@@ -155,6 +155,7 @@ Round      Time       Markers by iteration         Setup SS / hold SS / FF     N
 =========  =========  ===========================  ==========================  ============  ============
 flow 1     69 min     9,934, 589, 424, 48, 30,     -99.1 / -37.2 / -32.8 ps    5,313         detailed
                       30, 12, 12, 12, 11, 4, 4, 0                                            routing 60 min
+flow 2     69 min     1,691, 100, 79, 1, 1, 0      -69.0 / -40.3 / -25.0 ps    1,210
 =========  =========  ===========================  ==========================  ============  ============
 
 The signed-off top left its first round at -48.4 ps of setup with hold at FF at -4.6 ps after a second try
@@ -163,6 +164,13 @@ The first round's worst setup path runs from the stall tree's ``group_stall[0]``
 trunk, to ``slot[0].port.v_valid`` at the west end (-99.1 ps at SS), with 24 BUFx2 cells of the clock
 balance on its launch clock. The worst hold path at FF runs from ``slot[7].port.result[22]`` to
 ``output_pipeline.beat[246]`` (-32.8 ps). The later rounds repair on these extracted wires.
+
+The second round's repair met setup at +29.0 ps and hold at +5.0 ps on its estimates for the new wires, and
+the same setup path came back at -69.0 ps once routed. On that path the wire from ``load_slew19218`` to
+``_41900_`` (an OA21x2 with 0.9 fF of load) adds about 160 ps, and the launch register's clock arrives
+121.9 ps after the capture register's (880.6 against 758.7 ps at SS), each behind its chain of clock balance
+buffers. The worst hold path at FF moved to ``output_buffer.slot[1].data[328]`` to
+``output_pipeline.beat[229]`` (-25.0 ps).
 
 Stage times
 -----------
