@@ -156,6 +156,7 @@ Round      Time       Markers by iteration         Setup SS / hold SS / FF     N
 flow 1     69 min     9,934, 589, 424, 48, 30,     -99.1 / -37.2 / -32.8 ps    5,313         detailed
                       30, 12, 12, 12, 11, 4, 4, 0                                            routing 60 min
 flow 2     69 min     1,691, 100, 79, 1, 1, 0      -69.0 / -40.3 / -25.0 ps    1,210
+flow 3     65 min     4,033, 137, 70, 1, 1, 0      -50.9 / +4.8 / -1.7 ps      329
 =========  =========  ===========================  ==========================  ============  ============
 
 The signed-off top left its first round at -48.4 ps of setup with hold at FF at -4.6 ps after a second try
@@ -171,6 +172,9 @@ the same setup path came back at -69.0 ps once routed. On that path the wire fro
 121.9 ps after the capture register's (880.6 against 758.7 ps at SS), each behind its chain of clock balance
 buffers. The worst hold path at FF moved to ``output_buffer.slot[1].data[328]`` to
 ``output_pipeline.beat[229]`` (-25.0 ps).
+
+After the third round the worst setup path still starts at the stall tree's ``group_stall[0]``, now to
+``slot[15].port.term_last`` (-50.9 ps), and hold is nearly met (-1.7 ps at FF).
 
 Stage times
 -----------
