@@ -147,7 +147,7 @@ Step                                        Time        Result
 ``signoff-mutant-proof``                    1 min       the survivor equivalent, the broken port differs
 ==========================================  ==========  =========================================================
 
-The top's ECO rounds, with the ECO's own timing after each round's routing on the extracted wires (functional
+The third round shared the machine with a CI run on a clean clone (37 min, 13 of 13 steps passed). The top's ECO rounds, with the ECO's own timing after each round's routing on the extracted wires (functional
 mode, SS setup and hold, FF hold):
 
 =========  =========  ===========================  ==========================  ============  ============
@@ -155,8 +155,8 @@ Round      Time       Markers by iteration         Setup SS / hold SS / FF     N
 =========  =========  ===========================  ==========================  ============  ============
 flow 1     69 min     9,934, 589, 424, 48, 30,     -99.1 / -37.2 / -32.8 ps    5,313         detailed
                       30, 12, 12, 12, 11, 4, 4, 0                                            routing 60 min
-flow 2     69 min     1,691, 100, 79, 1, 1, 0      -69.0 / -40.3 / -25.0 ps    1,210
-flow 3     65 min     4,033, 137, 70, 1, 1, 0      -50.9 / +4.8 / -1.7 ps      329
+flow 2     56 min     1,691, 100, 79, 1, 1, 0      -69.0 / -40.3 / -25.0 ps    1,210
+flow 3     70 min     4,033, 137, 70, 1, 1, 0      -50.9 / +4.8 / -1.7 ps      329
 =========  =========  ===========================  ==========================  ============  ============
 
 The signed-off top left its first round at -48.4 ps of setup with hold at FF at -4.6 ps after a second try
