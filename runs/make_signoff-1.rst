@@ -157,6 +157,7 @@ flow 1     69 min     9,934, 589, 424, 48, 30,     -99.1 / -37.2 / -32.8 ps    5
                       30, 12, 12, 12, 11, 4, 4, 0                                            routing 60 min
 flow 2     56 min     1,691, 100, 79, 1, 1, 0      -69.0 / -40.3 / -25.0 ps    1,210
 flow 3     70 min     4,033, 137, 70, 1, 1, 0      -50.9 / +4.8 / -1.7 ps      329
+flow 4     59 min     1,503, 131, 105, 1, 0        -56.0 / +8.2 / -3.2 ps      1,442
 =========  =========  ===========================  ==========================  ============  ============
 
 The signed-off top left its first round at -48.4 ps of setup with hold at FF at -4.6 ps after a second try
@@ -176,6 +177,33 @@ buffers. The worst hold path at FF moved to ``output_buffer.slot[1].data[328]`` 
 After the third round the worst setup path still starts at the stall tree's ``group_stall[0]``, now to
 ``slot[15].port.term_last`` (-50.9 ps), and hold is nearly met (-1.7 ps at FF).
 
+After the fourth round it runs from the same register to ``sequencer.ready_const`` (-56.0 ps). Each round's
+repair met setup on its estimates (+25.1 ps in the third, +28.9 ps in the fourth) and the routed wires took
+it back. We read the fourth round's database (``openroad -python``, the instances' locations and the routed
+length of their output nets) along the path:
+
+=====================  =================  ===============  ==================================================
+Driver                 Location (um)      Routed length    Loads
+=====================  =================  ===============  ==================================================
+``load_slew15734``     726.5, 79.7        133 um           clock gate enables of slots 6 and 7, the path on
+``place12385``         636.2, 78.8        112 um           ``_33371_`` at 557.3, 111.5
+``_33371_``            557.3, 111.5       106 um           ``place12261`` at 462.0, 113.1
+``place12260``         459.1, 113.9       117 um           ``load_slew19218`` at 393.8, 114.2
+``load_slew19218``     393.8, 114.2       237 um           two loads beside it, ``_33496_`` at x = 339.4 and
+                                                           three OA21x2 at x = 289.0 to 289.5
+=====================  =================  ===============  ==================================================
+
+The stall tree's register ``group_stall[0]`` sits at the east end, on the east trunk's register group, and
+its signal crosses about 440 um of the die westwards in one cycle. Its last net, ``load_slew19218``'s at the
+spine's centre (x = 403.6 um is the die's middle), is routed 237 um long for loads within 105 um of its
+driver in x, and adds about 190 to 220 ps before the far loads. The placement estimate, which the repair
+uses for the nets that it makes or changes, sees no such detour. The launch register's clock also arrives
+121.9 ps after the capture registers' at SS. The repair fixes the worst endpoint on estimates and the next
+one of the same net then fails. A repair that times the nets it touches on their global routes (which show
+the detour round the spine's centre) before detailed routing, or a split of the detoured nets where they are
+routed, as the fifth round does for slow wires, is the fix that these figures point to. Neither is in the
+flow of commit 99b5d32, whose fifth, shift and sixth rounds follow.
+
 Stage times
 -----------
 
@@ -192,7 +220,7 @@ Top tree step, with its checks             9 min (tree step alone)       12 min
 Top global routing                         24 min                        27 min
 Tile detailed routing                      4 h 17 min                    3 h 12 min
 Top detailed routing                       2 h 14 min                    1 h 41 min
-Top ECO round in the flow's mode (six)     1 h 10 min to 1 h 40 min      69 min (first, 14 threads)
+Top ECO round in the flow's mode (six)     1 h 10 min to 1 h 40 min      56 to 70 min (first four, 14 threads)
 Top ECO round in shift mode                2 min                         not reached
 Top finish and GDS                         about 30 min                  not reached
 Tile sign-off, whole                       41 min at three threads       37 min at four threads
