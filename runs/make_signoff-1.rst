@@ -158,6 +158,9 @@ flow 1     69 min     9,934, 589, 424, 48, 30,     -99.1 / -37.2 / -32.8 ps    5
 flow 2     56 min     1,691, 100, 79, 1, 1, 0      -69.0 / -40.3 / -25.0 ps    1,210
 flow 3     70 min     4,033, 137, 70, 1, 1, 0      -50.9 / +4.8 / -1.7 ps      329
 flow 4     59 min     1,503, 131, 105, 1, 0        -56.0 / +8.2 / -3.2 ps      1,442
+flow 5     54 min     1,037, 48, 18, 1, 1, 0       -34.0 / +8.1 / -3.2 ps      109
+shift      3 min      no routing                   shift mode: +773.8 / +4.1 /  none
+                                                   +3.1 ps
 =========  =========  ===========================  ==========================  ============  ============
 
 The signed-off top left its first round at -48.4 ps of setup with hold at FF at -4.6 ps after a second try
@@ -201,8 +204,15 @@ uses for the nets that it makes or changes, sees no such detour. The launch regi
 121.9 ps after the capture registers' at SS. The repair fixes the worst endpoint on estimates and the next
 one of the same net then fails. A repair that times the nets it touches on their global routes (which show
 the detour round the spine's centre) before detailed routing, or a split of the detoured nets where they are
-routed, as the fifth round does for slow wires, is the fix that these figures point to. Neither is in the
-flow of commit 99b5d32, whose fifth, shift and sixth rounds follow.
+routed, as the fifth round does for slow wires, is the fix that these figures point to.
+
+The fifth round's split of slow wires (``slew_split.tcl``) reached that net, since its far loads were over the
+320 ps slew limit on the routed wire (396.4 to 396.8 ps at the three OA21x2, 367.5 ps at ``_33496_``), and
+setup came to -34.0 ps on the same path to ``sequencer.ready_const``. The worst hold path at FF,
+``output_pipeline.beat[468]`` to ``output_buffer.slot[0].data[468]``, stayed at -3.2 ps. The shift-mode round
+found nothing to mend (+773.8 ps setup, +4.1 ps and +3.1 ps hold at SS and FF in the shift mode) and routed
+nothing. The sixth round started at 05:06 UTC. This record was written while it ran; the session's end
+stops the run in it, and ``make signoff-continue`` picks it up there.
 
 Stage times
 -----------
@@ -220,8 +230,8 @@ Top tree step, with its checks             9 min (tree step alone)       12 min
 Top global routing                         24 min                        27 min
 Tile detailed routing                      4 h 17 min                    3 h 12 min
 Top detailed routing                       2 h 14 min                    1 h 41 min
-Top ECO round in the flow's mode (six)     1 h 10 min to 1 h 40 min      56 to 70 min (first four, 14 threads)
-Top ECO round in shift mode                2 min                         not reached
+Top ECO round in the flow's mode (six)     1 h 10 min to 1 h 40 min      54 to 70 min (first five, 14 threads)
+Top ECO round in shift mode                2 min                         3 min
 Top finish and GDS                         about 30 min                  not reached
 Tile sign-off, whole                       41 min at three threads       37 min at four threads
 Top sign-off, whole                        92 min at six threads         not reached

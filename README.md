@@ -58,7 +58,7 @@ Commits name the flow or RTL that a run used; a figure from a second-pass databa
 Release 1.0 is not made. A release needs SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout of the release commit, followed by `signoff run --release` at both levels.
 
 - **Release bars on the current databases.** `signoff run --release` passes at both levels on the signed-off databases of this pass: the tile with 28 checks passed, the top with 30 (runs/bcu_tile-release-probe-1.txt, runs/bcu_top-release-probe-1.txt). Those databases come from the working build, not from a clean checkout, so these runs only show that sign-off has no further release bar left open.
-- **The clean-checkout run.** The first `make signoff` from a clean checkout started on commit bb21d36. It stopped in the top's detailed placement, on a repair buffer over a tile that the legalizer could not reach (fixed in 99b5d32). A second run, on commit 99b5d32, rebuilt the tile byte-identical to the signed-off tile (database, DEF, netlist and views; the GDS has the same layout), routed a new top clean in 1 h 41 min, and passed the tile's sign-off with the release bars in the clone (runs/bcu_tile-release-1.txt, 27 passed). `make signoff-continue` then carried it through the top's ECO rounds in the same clone at 14 threads, and ran the tile's other steps of `make signoff` beside them: the tile's sign-off (SIGNOFF PASS, 27 passed), its floorplan and final checks, the four-state simulation and the mutant proof all pass (runs/bcu_tile-signoff-4.txt). The new top's routed setup at SS stayed at -50.9 to -56.0 ps after the third and fourth rounds, on the stall tree's path across the die, whose last net detours round the spine's centre where the repair's estimates see no detour; hold came to +8.2 ps at SS and -3.2 ps at FF. So the top may miss setup at sign-off on the rounds of 99b5d32, and the next fix is a repair that times the nets it touches on their global routes. runs/make_signoff-1.rst records each round.
+- **The clean-checkout run.** The first `make signoff` from a clean checkout started on commit bb21d36. It stopped in the top's detailed placement, on a repair buffer over a tile that the legalizer could not reach (fixed in 99b5d32). A second run, on commit 99b5d32, rebuilt the tile byte-identical to the signed-off tile (database, DEF, netlist and views; the GDS has the same layout), routed a new top clean in 1 h 41 min, and passed the tile's sign-off with the release bars in the clone (runs/bcu_tile-release-1.txt, 27 passed). `make signoff-continue` then carried it through the top's ECO rounds in the same clone at 14 threads, and ran the tile's other steps of `make signoff` beside them: the tile's sign-off (SIGNOFF PASS, 27 passed), its floorplan and final checks, the four-state simulation and the mutant proof all pass (runs/bcu_tile-signoff-4.txt). The new top's routed setup at SS stayed at -50.9 to -56.0 ps after the third and fourth rounds, on the stall tree's path across the die, whose last net detours round the spine's centre where the repair's estimates see no detour. The fifth round's split of slow wires reached that net and brought setup to -34.0 ps, with hold at +8.1 ps at SS and -3.2 ps at FF; the shift round found nothing to mend. The sixth round was running when the session ended. The top may still miss setup at sign-off on the rounds of 99b5d32; the fix that the figures point to is a repair that times the nets it touches on their global routes. runs/make_signoff-1.rst records each round.
 - **Why it runs across sessions.** At eight threads the whole run takes about 14 to 16 h, and a session is 8 h. `make signoff-continue` picks it up where it stopped.
 - **What a release would hand off** is what `make handoff` writes. For each level: GDS, abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the SDC of each mode and MANIFEST.rst. The integration notes are in doc/integration.rst and the interface in doc/interface.rst.
 - **Known limitations:** see Open.
