@@ -76,6 +76,12 @@ bcu_top cts 9     clock tree  +23.6     0         +6.4       n/a          n/a  6
 bcu_top grt 8     global rt.  -75.7 *   -370.1 *  -63.4 *    473          n/a  n/a        make_signoff-1.rst
 bcu_top route 4   routed      n/a       n/a       n/a        0            n/a  n/a        make_signoff-1.rst
 bcu_tile route 3  routed      +43.0     0         +8.4       0            0    3,370 um2  make_signoff-1.rst
+bcu_top eco 15    ECO         -99.1 *   -1,275 *  -32.8 *    0            n/a  n/a        make_signoff-1.rst
+bcu_top eco 16    ECO         -69.0 *   -742.3 *  -25.0 *    0            n/a  n/a        make_signoff-1.rst
+bcu_top eco 17    ECO         -50.9 *   -518.5 *  -1.7 *     0            n/a  n/a        make_signoff-1.rst
+bcu_top eco 18    ECO         -56.0 *   -519.3 *  -3.2 *     0            n/a  n/a        make_signoff-1.rst
+bcu_top eco 19    ECO         -34.0 *   -92.4 *   -3.2 *     0            n/a  n/a        make_signoff-1.rst
+bcu_top eco 20    shift ECO   +773.8 *  0 *       +3.1 *     n/a          n/a  n/a        make_signoff-1.rst
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 Figures marked @ are sign-off's slack check on the tile views with the inputs' 5 fF still in (runs/views-1.rst),
@@ -85,7 +91,7 @@ extraction or on global routes, not by sign-off; in the shift ECO row they are t
 ECO rows 6 and 8 the worst setup endpoint is the path that only the test mode opens; the worst functional
 endpoint reads -46.7 ps in row 6 and +14.4 ps in row 8. In the top's routed and ECO rows, the Overflow column gives
 the detailed router's last marker count, and DRC is left to sign-off. The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
-on the SRAM's typical-only view, so they are estimates. The rows that name make_signoff-1.rst come from the clean-checkout `make signoff` runs: the first (commit bb21d36) up to the top's detailed placement, the second (commit 99b5d32) as far as it got. Their tile rows match the tile's place 3, cts 3 and route 2 rows: the rebuilt tile's final database is byte-identical to the signed-off one, so route 3 carries route 2's sign-off figures. The top's route 4 was not timed before its ECO rounds. Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
+on the SRAM's typical-only view, so they are estimates. The rows that name make_signoff-1.rst come from the clean-checkout `make signoff` runs: the first (commit bb21d36) up to the top's detailed placement, the second (commit 99b5d32) as far as it got. Their tile rows match the tile's place 3, cts 3 and route 2 rows: the rebuilt tile's final database is byte-identical to the signed-off one, so route 3 carries route 2's sign-off figures. The top's route 4 was not timed before its ECO rounds. Its ECO rounds are eco 15 to 20 (the five flow-mode rounds and the shift round that `make signoff-continue` ran at 14 threads). Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
 flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-check-1.rst (the floorplan check),
 four_state-1.rst (the four-state reset simulation), four_state-2.rst (the same simulation catching an unreset STATUS.const_error that the bench sees from one seed only), scan_shift-1.rst and scan_shift-2.rst (the scan shift
 simulation, on the placed top and after the top's clock tree run 6), bench-1.rst
