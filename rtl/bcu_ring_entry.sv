@@ -3,13 +3,15 @@
 // The node serves frames with hop 0 and passes the others on with the hop decreased. It also checks every
 // write to a datapath register, its own or a tile's, as it enters the ring. The write is passed only while
 // run and the synchronized acknowledge are both 0 and no CTRL write is on its way round the ring. Otherwise
-// it becomes an error response that the tiles pass unchanged.
+// it becomes an error response that the tiles pass unchanged. A frame is taken only while the ring reset
+// synchronizer's output is high, which falls with ring_rst_n, two ring_clk edges ahead of the node's own reset.
 
 module bcu_ring_entry #(
   parameter int NUM_TILES = 16
 ) (
   input  logic             ring_clk,
   input  logic             rst_n,
+  input  logic             reset_sync_n,
   input  logic             scan_en,
   input  logic             ring_in_valid,
   input  logic [47:0]      ring_in_data,
@@ -73,6 +75,15 @@ module bcu_ring_entry #(
   assign refused_tile_write = request & is_write & tile_hop & ~writes_allowed;
   assign take_error = ~known | (is_write & ~local_write);
 
+  // Held off from the fall of ring_rst_n. The asynchronous term reaches only the valid flop and the write gates,
+  // each sampling it once, so that a fall close to an edge cannot leave a frame valid with half its fields
+  // decoded as taken.
+  logic frame_entered;
+  logic write_entered;
+
+  assign frame_entered = ring_in_valid & reset_sync_n;
+  assign write_entered = local_write & reset_sync_n;
+
   // CTRL writes on the ring, at most one for each node
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -95,14 +106,14 @@ module bcu_ring_entry #(
     // Configuration has no reset, and its gates open only for a write that hits it, never in reset
     bcu_clock_gate low_gate (
       .clk        (ring_clk),
-      .enable     (rst_n && local_write && address == 8'(j)),
+      .enable     (rst_n && write_entered && address == 8'(j)),
       .test_enable(scan_en),
       .gated_clk  (low_clk)
     );
 
     bcu_clock_gate high_gate (
       .clk        (ring_clk),
-      .enable     (rst_n && local_write && address == 8'(32 + j)),
+      .enable     (rst_n && write_entered && address == 8'(32 + j)),
       .test_enable(scan_en),
       .gated_clk  (high_clk)
     );
@@ -125,7 +136,7 @@ module bcu_ring_entry #(
 
   bcu_clock_gate job_gate (
     .clk        (ring_clk),
-    .enable     (rst_n && local_write && address == 8'h40),
+    .enable     (rst_n && write_entered && address == 8'h40),
     .test_enable(scan_en),
     .gated_clk  (job_clk)
   );
@@ -157,7 +168,7 @@ module bcu_ring_entry #(
     if (!rst_n) begin
       frame_valid <= 1'b0;
     end else begin
-      frame_valid <= ring_in_valid;
+      frame_valid <= frame_entered;
     end
   end
 

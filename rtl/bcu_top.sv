@@ -177,6 +177,7 @@ module bcu_top #(
   ) ring_entry (
     .ring_clk        (ring_clk),
     .rst_n           (ring_group_rst_n),
+    .reset_sync_n    (ring_reset_sync_n),
     .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
