@@ -184,15 +184,16 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters a two-stage synchronizer in the top
 with asynchronous assertion and synchronous release, and ``test_mode`` bypasses the synchronizers. Past the
 synchronizers every reset is synchronous and travels through register trees to the tiles, so both clocks must
-run while a reset is low and during the wait after it. The interface's figures are:
+run while a reset is low and during the wait after it. Outside a reset and its wait either clock may stop, and
+the run handshake completes once it runs again. The interface's figures are:
 
-=========================  ============================  ===========================
-Quantity                   ``rst_n``                     ``ring_rst_n``
-=========================  ============================  ===========================
-minimum low time           16 ``clk`` cycles             4 ``ring_clk`` cycles
-wait after release         8 ``clk`` cycles              6 ``ring_clk`` cycles
-ports held off in reset    ``in_ready``, ``out_valid``   ``ring_out_valid``
-=========================  ============================  ===========================
+===============================  ============================  =========================================
+Quantity                         ``rst_n``                     ``ring_rst_n``
+===============================  ============================  =========================================
+minimum low time                 16 ``clk`` cycles             4 ``ring_clk`` cycles
+wait after release               8 ``clk`` cycles              6 ``ring_clk`` cycles
+held off from the reset's fall   ``in_ready``, ``out_valid``   ``ring_out_valid``, ``ring_in_valid``
+===============================  ============================  =========================================
 
 In the functional mode the constraints bound the wire from each reset pin to its synchronizers at 1 ns and
 take out its hold, so the chip may assert or release a reset at any time. In the ``shift`` mode, with
@@ -258,7 +259,10 @@ every port, ``shift`` mode                         both        4 ns, 40% (0)    
 
 The specification's limits for the top hold these bounds (0.4, 0.45 and 5 ns in the functional mode, 10% for
 the scan ports and 40% for every port in the ``shift`` mode), and ``test_mode`` is held at 0 or 1 by case
-analysis in each mode. No path runs from an input port to an output port. ``in_valid`` and ``out_ready``
+analysis in each mode. The only paths from an input port to an output port are the reset hold-offs, from
+``rst_n`` to ``in_ready`` and ``out_valid`` and from ``ring_rst_n`` to ``ring_out_valid``. These outputs
+fall asynchronously with their reset, so a neighbour that is not reset with the unit must synchronize them.
+``in_valid`` and ``out_ready``
 also end on clock gate enables, whose clock leads their registers, so the specification estimates about
 430 and 400 ps inside for those paths.
 

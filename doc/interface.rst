@@ -35,7 +35,7 @@ Port                Dir    Width          Clock      Function
 
 Both streams follow the usual valid/ready rules. A source that raises ``in_valid`` holds the beat unchanged until it is accepted. ``out_valid``, once raised, stays high with ``out_data`` unchanged until the beat is taken. Either side may wait for the other, so the consumer may raise ``out_ready`` only after it sees ``out_valid``.
 
-Both handshakes are registered at the edge of the unit. An accepted input beat goes into a two-beat input stage, and the core takes beats from the head of the stage in order, under the rules below. ``in_ready`` comes from a register and depends on no input within the cycle. It is 0 exactly while the stage holds two beats and while the core is in reset, and it is 1 in every other cycle. After a core reset it is 0 from the fall of ``rst_n`` and becomes 1 at the fifth ``clk`` edge after ``rst_n`` rises (the sixth when the reset synchronizer's first stage resolves late). A beat therefore may be accepted at the port while the core is not yet able to take it. It then waits in the stage, and the source sees ``in_ready`` fall once a second beat waits behind it. On the output side, ``out_valid`` and ``out_data`` come from the head register of the output buffer.
+Both handshakes are registered at the edge of the unit. An accepted input beat goes into a two-beat input stage, and the core takes beats from the head of the stage in order, under the rules below. ``in_ready`` comes from a register and depends on no input within the cycle other than ``rst_n``, which clears it asynchronously (see Resets). It is 0 exactly while the stage holds two beats and while the core is in reset, and it is 1 in every other cycle. After a core reset it is 0 from the fall of ``rst_n`` and becomes 1 at the fifth ``clk`` edge after ``rst_n`` rises (the sixth when the reset synchronizer's first stage resolves late). A beat therefore may be accepted at the port while the core is not yet able to take it. It then waits in the stage, and the source sees ``in_ready`` fall once a second beat waits behind it. On the output side, ``out_valid`` and ``out_data`` come from the head register of the output buffer.
 
 Data beats
 ----------
@@ -71,6 +71,7 @@ Run, acknowledge and ordering
 CTRL.run in the ring domain and the core's acknowledge form a four-phase handshake through two-flop synchronizers.
 
 * The core raises the acknowledge when it sees run at 1.
+* A STATUS or CTRL read that enters 3 ``ring_clk`` cycles plus 8 ``clk`` cycles after run takes effect at the return node, or after a stopped unit's last result beat is taken, reads the new acknowledge.
 * While the acknowledge is 1 and run is 1, the core takes the first beat of a block from the input stage whenever a bank is empty, and every later beat of that block whenever its bank is filling. Taking its first beat begins the block.
 * Once run is 0, the core begins no new block. It still takes the remaining beats of a block already begun, reads every block that has begun and sends all its results. It drops the acknowledge at an edge at which it takes no first beat, when both banks are empty, the last read is captured and the last result beat has been taken at the output. A first beat that waits in the input stage does not hold the acknowledge. It begins its block once run is 1 again, with the configuration of that time.
 * Configuration writes (every tile register, RECIP and JOB) are passed by the top node only while run and the synchronized acknowledge are both 0 and no write to hop NUM_TILES + 1 (CTRL) is on its way around the ring. Otherwise they return with the error bit set and change nothing.
@@ -155,7 +156,7 @@ Bits      Field      Meaning
 31:0      data       write data, or read data in a response
 ========  =========  ==================================================================
 
-Every node is one ``ring_clk`` register stage. The ring runs from ``ring_in_*`` through the top's entry node, tiles 0 to NUM_TILES - 1 and the top's return node to ``ring_out_*``, so a frame leaves NUM_TILES + 2 ring cycles after it enters. A node takes a valid frame whose response bit is 0 and whose hop is 0: it performs the access, sets response and returns read data in the data field (a write returns its data unchanged). A node passes a frame with response 0 and a non-zero hop with the hop decreased by one, and passes a response unchanged. A frame that reaches the return node with response 0 and a non-zero hop returns with response and error set. Reads and writes to an address that the node does not have return with error set and change nothing. Frames keep their order, and every frame that enters returns exactly once, unless a ring reset removes it.
+Every node is one ``ring_clk`` register stage. The ring runs from ``ring_in_*`` through the top's entry node, tiles 0 to NUM_TILES - 1 and the top's return node to ``ring_out_*``, so a frame leaves NUM_TILES + 2 ring cycles after it enters. A node takes a valid frame whose response bit is 0 and whose hop is 0: it performs the access, sets response and returns read data in the data field (a write returns its data unchanged). A node passes a frame with response 0 and a non-zero hop with the hop decreased by one, and passes a response unchanged. An error response keeps the request's write bit and address, and its hop and data are free. A frame that reaches the return node with response 0 and a non-zero hop returns with response and error set. Reads and writes to an address that the node does not have return with error set and change nothing. Frames keep their order, and every frame that enters returns exactly once, unless a ring reset removes it.
 
 Registers of the top's entry node (hop 0):
 
@@ -188,6 +189,8 @@ Address       Name         Access  Contents
                                    acknowledge in bit 1
 ============  ===========  ======  ==========================================================
 
+Bits that a table does not name read 0 and are ignored on writes.
+
 RECIP, JOB and the tile registers are the datapath registers. They have no reset and are read by the core as static signals, so they must be written before run is set. The top node checks a datapath write as it enters. A CTRL write is checked at the return node, where it takes effect only if run equals the synchronized acknowledge. STATUS.const_error is cleared when the core sees run rise. A write to STATUS changes nothing and returns with the error bit set.
 
 Resets
@@ -195,15 +198,15 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each has a synchronizer in the top. ``test_mode`` bypasses the synchronizers.
 
-============================  ==============================  =================================
-Quantity                      ``rst_n`` (core)                ``ring_rst_n`` (ring)
-============================  ==============================  =================================
-minimum low time              16 ``clk`` cycles               4 ``ring_clk`` cycles
-wait after release            8 ``clk`` cycles                6 ``ring_clk`` cycles
-ports held off in reset       ``in_ready``, ``out_valid``     ``ring_out_valid``
-============================  ==============================  =================================
+================================  ==============================  ======================================
+Quantity                          ``rst_n`` (core)                ``ring_rst_n`` (ring)
+================================  ==============================  ======================================
+minimum low time                  16 ``clk`` cycles               4 ``ring_clk`` cycles
+wait after release                8 ``clk`` cycles                6 ``ring_clk`` cycles
+held off from the reset's fall    ``in_ready``, ``out_valid``     ``ring_out_valid``, ``ring_in_valid``
+================================  ==============================  ======================================
 
-Frames entered during a ring reset are dropped and return nothing. A frame entered during the wait may be dropped or served, so the host sends none until the wait is over. A transfer presented in the first cycle after the wait is taken as far as the rules above allow.
+Each synchronizer's output holds its ports off directly, so they close as soon as the reset falls, ahead of the logic behind them. ``in_ready``, ``out_valid`` and ``ring_out_valid`` fall asynchronously with their reset, and a neighbour that is not reset with the unit must synchronize them. The entry node ignores ``ring_in_valid`` from the fall of ``ring_rst_n``, so a frame that enters at any ``ring_clk`` edge while ``ring_rst_n`` is low is dropped, changes nothing and returns nothing. A frame at the edge at which the reset falls may be taken or dropped. A frame entered during the wait may be dropped or served, so the host sends none until the wait is over. A transfer presented in the first cycle after the wait is taken as far as the rules above allow.
 
 A core reset alone drops every block in flight, the beats waiting in the input stage and both limb buffer banks, holds ``in_ready`` and ``out_valid`` at 0, clears the acknowledge and STATUS.const_error, and keeps the configuration registers and the constant store. The acknowledge stays low for more than a ring cycle, so STATUS reads it as 0 in at least one ring cycle, and the ring itself is not reset. After it, the acknowledge follows run as usual, but the core takes no data beat from the input stage until it has seen run at 0 and then at 1. The host must clear run, restart its source at a block boundary and set run again. The source offers no beat of the block that the reset cut off, because the input stage accepts up to two beats after the reset whatever run is, and those beats would begin a block once run is 1.
 

@@ -283,7 +283,7 @@ Resets
 Reset trees
 ~~~~~~~~~~~
 
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each has a two-stage reset synchronizer in the top, with asynchronous assertion and synchronous release, bypassed by ``test_mode``. The synchronized reset reaches every tile through one register beside the tile and then the tile's own register, as a synchronous reset. Each group of top logic takes its reset from two registers in series, so every node of a domain leaves reset at the same edge and no beat or frame meets a node still in reset. The synchronizer's output also holds ``in_ready``, ``out_valid`` and ``ring_out_valid`` low directly, so these ports are held off from the moment the reset is asserted.
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each has a two-stage reset synchronizer in the top, with asynchronous assertion and synchronous release, bypassed by ``test_mode``. The synchronized reset reaches every tile through one register beside the tile and then the tile's own register, as a synchronous reset. Each group of top logic takes its reset from two registers in series, so every node of a domain leaves reset at the same edge and no beat or frame meets a node still in reset. The synchronizer's output also holds off ``in_ready``, ``out_valid`` and ``ring_out_valid`` and the ring's entry node directly, so these ports close and the entry node takes no frame from the moment the reset is asserted. In the entry node it masks only the frame's valid bit and the write gates' enables, so that a fall close to an edge cannot pass on a valid frame with some fields decoded as taken and others as passed on. The tiles' ring nodes see no frame that entered after the fall.
 
 Only control flops have a reset (flags, valid bits, bank states, counters, stall registers, the ring's frame valid bits, run and the acknowledge). Data flops and the configuration registers have none. ASAP7's scan flops have no asynchronous reset, so every reset past the synchronizers is synchronous.
 
@@ -486,7 +486,7 @@ every port, ``shift`` mode          both        4 ns          about 6 ns   100 M
 
 ``in_valid`` and ``out_ready`` also end on clock gate enables, whose clock leads the gates' registers by 100 to 135 ps at SS, so those paths have about 430 and 400 ps inside the top.
 
-Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. No path runs from an input port to an output port. ``out_ready`` arrives late, so the output buffer works out each next state for ``out_ready`` at 1 and at 0 and lets ``out_ready`` select between them in the last gate.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. The only paths from an input port to an output port are the reset hold-offs, from ``rst_n`` to ``in_ready`` and ``out_valid`` and from ``ring_rst_n`` to ``ring_out_valid``. These outputs fall asynchronously with their reset, so a neighbour that is not reset with the unit must synchronize them. ``out_ready`` arrives late, so the output buffer works out each next state for ``out_ready`` at 1 and at 0 and lets ``out_ready`` select between them in the last gate.
 
 Tile budgets
 ~~~~~~~~~~~~
