@@ -237,10 +237,12 @@ report_clock_skew
 source $::env(FLOW_COMMON)/scan_reorder.tcl
 scan_reorder $::clock_tree_nets
 
-# The clock gates' copies lengthened their enable nets along the spine
+# The clock gates' copies lengthened their enable nets along the spine. The repair puts long wires' buffers
+# on their Steiner points, some over a tile, so the legalizer gets the placement's reach: with the default a
+# rebuild on the fixed ring entry stopped here on wire15527 (DPL-0036).
 repair_design
 repair_timing_helper -max_buffer_percent 30
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 
 # Supplies of the repair buffers, and the SLVT share after the Vt swaps
