@@ -206,7 +206,7 @@ wait after release                8 ``clk`` cycles                6 ``ring_clk``
 held off from the reset's fall    ``in_ready``, ``out_valid``     ``ring_out_valid``, ``ring_in_valid``
 ================================  ==============================  ======================================
 
-Each synchronizer's output holds its ports off directly, so they close as soon as the reset falls, ahead of the logic behind them. ``in_ready``, ``out_valid`` and ``ring_out_valid`` fall asynchronously with their reset, and a neighbour that is not reset with the unit must synchronize them. The entry node ignores ``ring_in_valid`` from the fall of ``ring_rst_n``, so a frame that enters at any ``ring_clk`` edge while ``ring_rst_n`` is low is dropped, changes nothing and returns nothing. A frame at the edge at which the reset falls may be taken or dropped. A frame entered during the wait may be dropped or served, so the host sends none until the wait is over. A transfer presented in the first cycle after the wait is taken as far as the rules above allow.
+Each synchronizer's output holds its ports off directly, so they close as soon as the reset falls, ahead of the logic behind them. ``in_ready``, ``out_valid`` and ``ring_out_valid`` fall asynchronously with their reset, and a neighbour that is not reset with the unit must synchronize them. The entry node ignores ``ring_in_valid`` from the fall of ``ring_rst_n``, so a frame that enters at any ``ring_clk`` edge while ``ring_rst_n`` is low is dropped, changes nothing and returns nothing. The fall takes up to 1 ns to reach the entry node, so a frame at an edge less than 1 ns after the fall may still be taken. A frame entered during the wait may be dropped or served, so the host sends none until the wait is over. A transfer presented in the first cycle after the wait is taken as far as the rules above allow.
 
 A core reset alone drops every block in flight, the beats waiting in the input stage and both limb buffer banks, holds ``in_ready`` and ``out_valid`` at 0, clears the acknowledge and STATUS.const_error, and keeps the configuration registers and the constant store. The acknowledge stays low for more than a ring cycle, so STATUS reads it as 0 in at least one ring cycle, and the ring itself is not reset. After it, the acknowledge follows run as usual, but the core takes no data beat from the input stage until it has seen run at 0 and then at 1. The host must clear run, restart its source at a block boundary and set run again. The source offers no beat of the block that the reset cut off, because the input stage accepts up to two beats after the reset whatever run is, and those beats would begin a block once run is 1.
 

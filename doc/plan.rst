@@ -283,7 +283,7 @@ Resets
 Reset trees
 ~~~~~~~~~~~
 
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each has a two-stage reset synchronizer in the top, with asynchronous assertion and synchronous release, bypassed by ``test_mode``. The synchronized reset reaches every tile through one register beside the tile and then the tile's own register, as a synchronous reset. Each group of top logic takes its reset from two registers in series, so every node of a domain leaves reset at the same edge and no beat or frame meets a node still in reset. The synchronizer's output also holds off ``in_ready``, ``out_valid`` and ``ring_out_valid`` and the ring's entry node directly, so these ports close and the entry node takes no frame from the moment the reset is asserted. In the entry node it masks only the frame's valid bit and the write gates' enables, so that a fall close to an edge cannot pass on a valid frame with some fields decoded as taken and others as passed on. The tiles' ring nodes see no frame that entered after the fall.
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each has a two-stage reset synchronizer in the top, with asynchronous assertion and synchronous release, bypassed by ``test_mode``. The synchronized reset reaches every tile through one register beside the tile and then the tile's own register, as a synchronous reset. Each group of top logic takes its reset from two registers in series, so every node of a domain leaves reset at the same edge and no beat or frame meets a node still in reset. The synchronizer's output also holds off ``in_ready``, ``out_valid`` and ``ring_out_valid`` and the ring's entry node directly, so these ports close and the entry node takes no frame from the moment the reset is asserted. In the entry node it masks only the frame's valid bit and the write gates' enables, so that a fall close to an edge cannot pass on a valid frame with some fields decoded as taken and others as passed on. The tiles' ring nodes see no frame that entered after the fall. OpenSTA times no path through a clear pin by default, so the project's final check times these hold-off paths from the reset pins with the clear arcs enabled and holds them to the 1 ns bound of the reset wires.
 
 Only control flops have a reset (flags, valid bits, bank states, counters, stall registers, the ring's frame valid bits, run and the acknowledge). Data flops and the configuration registers have none. ASAP7's scan flops have no asynchronous reset, so every reset past the synchronizers is synchronous.
 

@@ -226,4 +226,41 @@ if {$corner eq "slow" && $mode eq "func" && [info exists ::env(LOOP_REGISTERS)]}
     }
 }
 
+# The reset hold-offs. Each reset's fall reaches the ports and the ring's entry node through its
+# synchronizers' asynchronous clear, which OpenSTA traces only when told to. The arrival counts from the pin,
+# whose input delay is 0, and is judged against the SDC's 1 ns bound on the reset wires: the output ports'
+# budgets would make the bound's own slack meaningless there.
+if {$corner eq "slow" && $mode eq "func" && [llength [get_ports -quiet ring_rst_n]]} {
+    set hold_off_bound [expr {[info exists ::env(HOLD_OFF_BOUND)] ? $::env(HOLD_OFF_BOUND) : 1000.0}]
+    set ::sta_preset_clear_arcs_enabled 1
+    foreach {reset groups} {
+        rst_n {in_ready in_ready out_valid out_valid}
+        ring_rst_n {ring_out_valid ring_out_valid "entry node valid" ring_entry.frame_valid* "entry node write gates" ring_entry.*_gate.icg/ENA}
+    } {
+        set ends [find_timing_paths -from [get_ports $reset] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach {name pattern} $groups {
+            set count 0
+            set worst ""
+            foreach end $ends {
+                set pin [get_full_name [$end pin]]
+                if {![string match $pattern $pin]} continue
+                incr count
+                set arrival [sta::time_sta_ui [$end data_arrival_time]]
+                if {$worst eq "" || $arrival > [lindex $worst 0]} {
+                    set worst [list $arrival $pin]
+                }
+            }
+            if {!$count} {
+                item 0 "$label: no path from $reset through its synchronizer's clear to the $name"
+                continue
+            }
+            lassign $worst arrival pin
+            item [expr {$arrival <= $hold_off_bound}] [format "%s: %s hold-off, %s to the %s (%d ends), worst %.1f ps from the pin at %s (at most %.0f)" \
+                $label $reset $reset $name $count $arrival $pin $hold_off_bound]
+        }
+    }
+    set ::sta_preset_clear_arcs_enabled 0
+}
+
 end_session $report [list $corner $mode]
