@@ -238,11 +238,12 @@ source $::env(FLOW_COMMON)/scan_reorder.tcl
 scan_reorder $::clock_tree_nets
 
 # The clock gates' copies lengthened their enable nets along the spine. The repair puts long wires' buffers
-# on their Steiner points, some over a tile, so the legalizer gets the placement's reach: with the default a
-# rebuild on the fixed ring entry stopped here on wire15527 (DPL-0036).
+# on their Steiner points, some over a tile, so the legalizer gets the placement's reach (DETAIL_PLACEMENT_ARGS,
+# which the flow does not pass to this stage): with the default a rebuild on the fixed ring entry stopped here
+# on wire15527 (DPL-0036).
 repair_design
 repair_timing_helper -max_buffer_percent 30
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement -max_displacement {50 40}
 check_placement -verbose
 
 # Supplies of the repair buffers, and the SLVT share after the Vt swaps
