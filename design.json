@@ -75,6 +75,7 @@
       "+test=stop",
       "+test=core_reset +verilator+rand+reset+2",
       "+test=ring_reset +verilator+rand+reset+2",
+      "+test=ring_reset_entry +verilator+rand+reset+2",
       "+test=both_resets +seed=7 +verilator+rand+reset+2",
       "+test=handshake +verilator+rand+reset+2",
       "+test=constant_reset"

@@ -3,7 +3,7 @@ Lagan-BCU design review
 
 The plan was reviewed before design work by engineers who had no part in it and had only the requirements and the plan. They worked concrete cases through it step by step and reported only faults that they could show with a failing case. The plan was then fixed as below. A second review of the fixed plan found five more faults (S1 to S5), which were fixed in the same way.
 
-Row P16 was found later, while the top's drop analysis was set up, and is handled the same way.
+Row P16 was found later, while the top's drop analysis was set up, and row P17 in a case worked on the RTL after sign-off. Both are handled the same way.
 
 Each row names the run of the top-level testbench that covers it (selected with ``+test=NAME``) or the check of the flow.
 
@@ -182,3 +182,8 @@ The first placement of the top showed a fault of the plan's input and output han
      - moderate
      - The plan now assumes a bump array, 76 bumps on each rail, 43.2 um apart in x and 46.8 um in y, and the top's sign-off feeds the grid at those points (``scripts/bumps.py``). The integration notes give the assumption, so that the chip team can check it against its bump map.
      - the trial on the second pass's top: 1.55% at the bumps, within the 2% share (runs/bcu_top-ir-1.rst); the third pass's whole sign-off run
+   * - P17
+     - The unit configured and stopped. ``ring_rst_n`` falls between two ``ring_clk`` edges, and a write to RECIP_LO[j] enters at the first edge after the fall. After the reset and its wait RECIP_LO[j] reads the new value, and the same happens for a write at the second edge, for JOB, and for a write to a tile 0 register at the first edge. The entry node took its reset from the ring reset tree's second level, two edges after the synchronizer's asynchronous assertion, and tile 0's ring node later still.
+     - serious
+     - The entry node also takes the ring reset synchronizer's output, which masks the frame's valid bit and the enables of its write gates, so it takes no frame from the fall on. The tile's ring node is unchanged. The specification and the interface say so, and give the 1 ns within which the fall reaches the entry node.
+     - ``ring_reset_entry`` (writes at the first, second and third edge after the fall, read back after the wait); the final check's hold-off items on the top's layout

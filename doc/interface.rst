@@ -235,6 +235,9 @@ Each requirement on the resets has its runs of the top-level testbench (``+test=
    * - no port accepts a transfer while the logic behind it is in reset
      - every run
      - ``in_ready`` and ``out_valid`` are 0 while ``rst_n`` is low, and ``in_ready`` until the sixth or seventh ``clk`` edge after the release. ``ring_out_valid`` is 0 while ``ring_rst_n`` is low, and frames entered in a ring reset or before the entry node's first edge after it return nothing.
+   * - a frame that enters after ``ring_rst_n`` falls changes nothing
+     - ``ring_reset_entry``
+     - Writes to a RECIP_LO word, a RECIP_HI word, JOB and a CORR word of tile 0 enter at the first, second or third ``ring_clk`` edge after the fall, each in its own reset, with the fall between two edges in either half of the period. The write returns nothing, the register reads its old value after the wait, and a write and a read of the same register are then performed.
    * - an input beat in the first cycle after the core reset's wait
      - ``core_reset``, ``both_resets``
      - A constant beat and a data beat offered at the ninth edge after the release are accepted at that edge. The constant is used by the next block, and the data beat's block begins only after run has been 0 and then 1, with the model's results.
@@ -248,7 +251,7 @@ Each requirement on the resets has its runs of the top-level testbench (``+test=
      - ``core_reset``
      - STATUS reads enter at six ring edges in a row from the fall of a core reset with run at 1. At least one sees the acknowledge at 0, and reads of the configuration and CTRL return the values last written.
    * - a random start state
-     - ``core_reset``, ``ring_reset``, ``both_resets``, ``handshake``
+     - ``core_reset``, ``ring_reset``, ``ring_reset_entry``, ``both_resets``, ``handshake``
      - These runs start with every register and memory bit random (Verilator's ``+verilator+rand+reset+2``), so the configuration, the constant store and every flop without a reset start random. ``both_resets`` powers up with both resets at their minimum lengths. The four-state simulation of the project starts from unknown values instead.
    * - a reset in each cycle of a transfer between the clocks
      - ``handshake``

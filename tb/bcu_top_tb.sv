@@ -261,6 +261,7 @@ module bcu_top_tb;
   logic [47:0] ring_dropped_frame [int];
   logic [31:0] shadow [int];
   int          ring_next_id = 0;
+  int          ring_frames_out = 0;
   int          ring_release_cycle = -1000;
   bit          ring_port_checks = 1'b0;
   bit          verbose = 1'b0;
@@ -503,6 +504,7 @@ module bcu_top_tb;
     if (verbose && ring_out_valid)
       $display("ring cycle %0d: frame %012h leaves the ring", ring_cycle, ring_out_data);
     if (ring_out_valid) begin
+      ring_frames_out++;
       if (ring_port_checks && !ring_rst_n) begin
         fail("ring_out_valid is 1 during the ring reset");
       end else if (ring_dropped_frame.exists(ring_cycle - RING_LATENCY)) begin
@@ -1158,9 +1160,13 @@ module bcu_top_tb;
       @(negedge ring_clk);
     ring_rst_n = 1'b0;
 
-    // Frames on the ring are lost
-    ring_outstanding.delete();
+    // Frames on the ring are lost. A frame driven before the fall is sampled at the next edge, after it, so
+    // it must be dropped like one sent during the reset.
     ring_dropped_frame.delete();
+    foreach (ring_outstanding[n])
+      if (int'(ring_outstanding[n].entry) > ring_cycle)
+        ring_dropped_frame[int'(ring_outstanding[n].entry)] = ring_outstanding[n].frame;
+    ring_outstanding.delete();
   endtask
 
   task automatic ring_reset_release();
@@ -2107,6 +2113,93 @@ module bcu_top_tb;
     note("CTRL frame lost in a ring reset checked");
   endtask
 
+  // A write that enters at ring edge entry_edge after ring_rst_n falls, E1 being the first. The reset reaches
+  // the entry node and tile 0 through two register stages, so a frame at E1 or E2 meets nodes not yet in
+  // reset. It must still change nothing and return nothing.
+  task automatic entry_reset_trial(input int hop, input int address, input int entry_edge, input bit low_phase,
+                                   input string name);
+    string       what = $sformatf("%s, write entering at ring edge %0d after the fall", name, entry_edge);
+    logic [31:0] old_value = shadow[register_key(hop, address)];
+    logic [31:0] next_value = next_random();
+    int          frames_out;
+    int          id;
+    int          read_id;
+    int          write_id;
+    int          check_id;
+    logic [47:0] response;
+
+    // Queued so that the first item is driven from E0
+    @(negedge ring_clk);
+    check(ring_tx_queue.size() == 0 && ring_outstanding.size() == 0, $sformatf("%s: ring not idle", what));
+    ring_idle(entry_edge - 1);
+    ring_issue(1'b1, hop, address, old_value ^ register_mask(hop, address), id);
+    frames_out = ring_frames_out;
+
+    // Fall between E0 and E1, in the high or the low half of the ring_clk period
+    @(posedge ring_clk);
+    #((0.1 * real'(1 + random_below(4)) + (low_phase ? 0.5 : 0.0)) * RING_PERIOD_NS);
+    ring_reset_exact();
+
+    // Read back, an ordinary write and a read behind it, from the first edge after the wait
+    while (ring_cycle < ring_release_cycle + RING_WAIT_CYCLES - 1)
+      @(negedge ring_clk);
+    ring_issue(1'b0, hop, address, 32'(next_random()), read_id);
+    ring_issue(1'b1, hop, address, next_value, write_id);
+    ring_issue(1'b0, hop, address, 32'(next_random()), check_id);
+
+    ring_result(read_id, response);
+    check(!response[45] && response[31:0] === old_value,
+          $sformatf("%s: hop %0d address %02h reads %012h after the reset, expected %08h unchanged", what, hop,
+                    address, response, old_value));
+    ring_result(write_id, response);
+    if (response[45])
+      fail($sformatf("%s: the write after the wait was refused", what));
+    else
+      shadow_store(hop, address, next_value);
+    ring_result(check_id, response);
+    check(!response[45] && response[31:0] === shadow[register_key(hop, address)],
+          $sformatf("%s: read behind the write after the wait gave %012h, expected %08h", what, response,
+                    shadow[register_key(hop, address)]));
+
+    // The three frames sent after the wait are the only ones to leave the ring since the fall
+    check(ring_frames_out == frames_out + 3,
+          $sformatf("%s: %0d frames left the ring after the fall, 3 were sent after the wait", what,
+                    ring_frames_out - frames_out));
+  endtask
+
+  // Each register in its own reset, at E1, E2 and E3. E3 is the control, at which the entry node is already
+  // in reset, and the write after each wait shows the ring still working.
+  task automatic test_ring_reset_entry();
+    int    hops [$] = '{0, 0, 0, 1};
+    int    addresses [$];
+    string names [4];
+    bit    run;
+    bit    ack;
+    bit    const_error;
+
+    addresses.push_back(random_below(32));
+    addresses.push_back(ADDRESS_RECIP_HI + random_below(32));
+    addresses.push_back(ADDRESS_JOB);
+    addresses.push_back(ADDRESS_CORR + random_below(32));
+    names[0] = $sformatf("RECIP_LO[%0d]", addresses[0]);
+    names[1] = $sformatf("RECIP_HI[%0d]", addresses[1] - ADDRESS_RECIP_HI);
+    names[2] = "JOB";
+    names[3] = $sformatf("tile 0 CORR[%0d]", addresses[3] - ADDRESS_CORR);
+
+    power_up();
+    read_ctrl(run, ack);
+    read_status(ack, const_error);
+    check(!run && !ack, "the unit is not stopped after power-up");
+    foreach (hops[n])
+      expect_write(hops[n], addresses[n], next_random(), 1'b0, "before the ring resets");
+    expect_registers(hops, addresses, "before the ring resets");
+
+    for (int entry_edge = 1; entry_edge <= 3; entry_edge++)
+      foreach (hops[n])
+        entry_reset_trial(hops[n], addresses[n], entry_edge, (entry_edge + n) % 2 == 1, names[n]);
+    note("writes entering after the fall of ring_rst_n checked");
+  endtask
+
   // From the start state that the run's plusargs give, random where they ask for it
   task automatic test_both_resets();
     bit run;
@@ -2592,6 +2685,7 @@ module bcu_top_tb;
       "stop": test_stop();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "ring_reset_entry": test_ring_reset_entry();
       "both_resets": test_both_resets();
       "handshake": test_handshake();
       "constant_reset": test_constant_reset();
