@@ -1,0 +1,54 @@
+Rebuild of both levels on the fixed ring entry, run 2
+=====================================================
+
+The ring entry change (commit 0513fa0, runs/bench-5.rst) touches only the top's RTL, so the top needs a new
+layout. No database survived from earlier runs on this machine, so both levels were built again from empty
+folders, in a fresh clone under ``/var/cache``, in the order of ``scripts/build_levels.sh``. The two lanes of
+that script ran as separate shell jobs that call the same make targets and skip the same outputs. The tile
+lane started at once, on commit 79daa16, since nothing that the tile reads had changed. The top lane waited
+for the fix and ran on the commits named below. The tile ran at eight threads and the top at seven, so the
+two lanes together use the machine's 15 cores.
+
+Tile
+----
+
+The tile repeats the signed-off tile stage by stage, as in runs/make_signoff-1.rst:
+
+=====================  ==================  ==================
+Stage                  Setup SS / hold FF  Time
+=====================  ==================  ==================
+placement              +73.4 / +6.6 ps     14 min
+tree step              +49.1 / +7.8 ps     22 min
+=====================  ==================  ==================
+
+These are the figures of ``bcu_tile place 3`` and ``cts 3``. Its routing, ECO stage and finish started at
+20:10 UTC.
+
+Top
+---
+
+The top was synthesized, placed and given its tree on the tile's estimated views, as before. Its placement
+took 33 minutes at seven threads. The project's checks in the functional mode:
+
+=====================  ==================  ==================  ===================
+Stage                  Setup SS            Hold FF             Commit of the flow
+=====================  ==================  ==================  ===================
+placement              +122.2 ps           -12.9 ps            0513fa0
+tree step              -7.3 ps             +4.5 ps             7ca3ada
+=====================  ==================  ==================  ===================
+
+The shift mode had +721.6 and +720.3 ps of setup at SS and +5.0 and +4.4 ps of hold at FF after these
+stages. The previous clean-checkout top read +115.9 and +23.6 ps of setup at the same stages.
+
+The tree step stopped twice before it ran through:
+
+* On commit 0513fa0 the legalization in the top's own tree-step script, after its ``repair_design`` and
+  ``repair_timing``, stopped on one buffer (``DPL-0036`` on ``wire15527``). That call had the legalizer's
+  default reach of 500 sites by 100 rows (27 um), where the placement's legalizer has 50 by 40 um for
+  buffers that the repair puts over a tile. The earlier clean build got through this step with the same
+  script, so its buffers happened to land within reach.
+* Commit 67534c2 gave that call the placement's reach through ``DETAIL_PLACEMENT_ARGS``, which the flow does
+  not set in the tree step, and the stage stopped on the missing variable. Commit 7ca3ada writes the reach
+  out, and the step then took 12 minutes.
+
+The top's global routing started at 20:59 UTC.

@@ -6,9 +6,11 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green, the spine's data, clocks, resets and scan on the north edge and the ring on the short edges), from runs/bcu_tile-route-2.rst. `make tile-picture` draws it again. The routed top of the third pass after its fifth ECO round (807.2 by 187.2 um: the 16 tiles and four SRAMs with their names, the spine with its input and output stages at the west and east ends, pins in green and the clock trunks' wires in red) is in runs/pictures/bcu_top_route.png, from runs/bcu_top-route-8.rst; `make top-write-picture` draws it again.
 
-**Status: the tile and the top each pass sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv), and the project's flat timing of the whole unit passes; the unit is not released.** The top of the third pass is routed clean on the signed-off tile through six ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst, runs/bcu_top-route-9.rst), and its whole sign-off run (runs/bcu_top-signoff-6.txt, flow of commit b75bbb4) passes every check, with the tiles timed by their Liberty views. The sixth round mended the last flat-timing miss (hold at FF from the tiles' result outputs), which the views had hidden because `write_timing_model` writes clock-to-output arcs from the latest arrival; the fast view now takes the earliest (runs/views-2.rst). `signoff run --release` passes at both levels on these signed-off databases (runs/bcu_tile-release-probe-1.txt, runs/bcu_top-release-probe-1.txt). These runs are not a release, because the databases come from the working build. `make signoff` from a clean checkout has not finished (runs/make_signoff-1.rst): on this machine it takes about 14 to 16 h, more than a session. Release 1.0 is not made (below). Each figure names its run; the RTL of both levels is frozen at commit 826c943.
+**Status: the top's RTL changed at commit 0513fa0, and the top has no layout of the current RTL yet, so the top level is not signed off; the tile is unchanged and stays signed off.** The change closes a reset defect: a write that entered at the first or second ring edge after `ring_rst_n` fell was still performed, at the entry node or at tile 0. The entry node now takes the ring reset synchronizer's output, and the bench's new `ring_reset_entry` run fails before the change and passes after it (runs/bench-5.rst). The top is being rebuilt from the current RTL (runs/make_signoff-2.rst). Everything below about the top's layout, sign-off and flat timing belongs to the RTL before the change, frozen at commit 826c943: the tile and that top each passed sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv), and the project's flat timing of the whole unit passed. The top of the third pass is routed clean on the signed-off tile through six ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst, runs/bcu_top-route-9.rst), and its whole sign-off run (runs/bcu_top-signoff-6.txt, flow of commit b75bbb4) passes every check, with the tiles timed by their Liberty views. The sixth round mended the last flat-timing miss (hold at FF from the tiles' result outputs), which the views had hidden because `write_timing_model` writes clock-to-output arcs from the latest arrival; the fast view now takes the earliest (runs/views-2.rst). `signoff run --release` passes at both levels on these signed-off databases (runs/bcu_tile-release-probe-1.txt, runs/bcu_top-release-probe-1.txt). These runs are not a release, because the databases come from the working build. `make signoff` from a clean checkout has not finished (runs/make_signoff-1.rst): on this machine it takes about 14 to 16 h, more than a session. Release 1.0 is not made (below). Each figure names its run and commit.
 
 ## Targets and results
+
+The rows of the top's layout, timing, power and flat timing come from the top of the RTL frozen at 826c943, before the ring entry change, and do not yet stand for the current RTL.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -35,10 +37,10 @@ The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 w
 | Unit power | (workload) | 131.85 mW at TT on the final top, with the 16 tiles at their own run's 4.88 mW and the four SRAMs at an estimated 5 mW each | runs/bcu_top-signoff-6.txt | b75bbb4 |
 | Throughput | 1 residue per cycle | `FIGURE residues_per_cycle 1.0000` (workload run) | `signoff run --only bench`, runs/bench-3.rst | 4c5e791 |
 | Latency | at most 20 cycles | 17 cycles from the limb buffer's read of a coefficient's last residue to its output beat, without backpressure | runs/bench-3.rst | 4c5e791 |
-| Bench on the RTL | every run passes, under 40 s | top 15 of 15 and tile 14 of 14 checks pass with the new case, every reset requirement mapped to a run; 46 s, 41.6 s and 32.3 s in three runs under changing load, so the 40 s is not shown to hold | runs/bench-3.rst, runs/bench-4.rst | 4c5e791, bench cases of f42715c |
-| Mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 20 of 20 (the survivor proven equivalent in the functional mode), tile 29 of 30 and 18 of 20 (two survivors proven equivalent after the minimum reset, one open) | runs/bench-4.rst, runs/mutant_proof-1.rst, runs/mutant_proof-2.rst, CI | RTL 826c943, bench cases of f42715c |
-| Coverage | 90% of lines and branches | top 100% and 99.5%, tile 100% and 100%, no exclusions | `signoff run --only coverage`, CI | 826c943 |
-| Reset behaviour, four-state | no control output unknown after reset | passes in three reset orders | runs/four_state-1.rst | 826c943 |
+| Bench on the RTL | every run passes, under 40 s | top 16 of 16 checks pass with the `ring_reset_entry` run, tile 14 of 14, every reset requirement mapped to a run; the top's runs took 47 s with the new run (46 s, 41.6 s and 32.3 s before it, under changing load), so the 40 s is not met | runs/bench-5.rst, runs/bench-3.rst, runs/bench-4.rst | 8741b17, bench cases of f42715c |
+| Mutants | 85% of 30 and 70% of 20 caught | top 29 of 30 and 20 of 20 on the current RTL, with the same survivor as before (proven equivalent in the functional mode), tile 29 of 30 and 18 of 20 (two survivors proven equivalent after the minimum reset, one open) | runs/bench-4.rst, runs/mutant_proof-1.rst, runs/mutant_proof-2.rst, `signoff run --only mutants`, CI | top 8741b17, tile RTL 826c943, bench cases of f42715c |
+| Coverage | 90% of lines and branches | top and tile pass with no exclusions (top 100% and 99.5%, tile 100% and 100% at 826c943) | `signoff run --only coverage`, CI | top 8741b17, tile 826c943 |
+| Reset behaviour, four-state | no control output unknown after reset | passes in three reset orders | runs/four_state-1.rst, `scripts/four_state.sh` | 826c943, 8741b17 |
 | Scan chains | every flop on a chain, none over about 1,000 | 76 chains, 38,061 flops, longest 662; every chain shifts through on the third pass's tile and top after its tree step | runs/scan_shift-2.rst, runs/bcu_top-route-5.rst | 14d5834 |
 | Cells, whole unit | about 385,000 | 16 x 22,204 + 26,732 = 381,996 at the first synthesis | runs/size.rst | 826c943 |
 
@@ -105,10 +107,13 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit 826c943. The runs of this pass (the top's clock trees, global routing and the review of the revised floorplan) called for no RTL change, and the bench's new `constant_reset` run found no fault. Coverage runs in CI from the freeze on. After the freeze, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+The RTL of both levels was frozen at commit 826c943. After the freeze, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. Coverage runs in CI from the freeze on.
+
+One change has been made since, to the top only (commit 0513fa0): the ring's entry node takes the ring reset synchronizer's output on its frame valid bit and its write gates' enables, so that no frame that enters after `ring_rst_n` falls is performed (runs/bench-5.rst, design review row P17). The tile's RTL is unchanged, so the tile's layout and sign-off stand. The top needs a new layout, which is not finished (Open).
 
 ## Open
 
+- The top of the current RTL (commit 0513fa0 on) has no finished layout, so its sign-off, flat timing and final check, including the new hold-off items of the reset paths through the synchronizers' clear, have not run on it. The rebuild and how far it got are in runs/make_signoff-2.rst (signoff/pending).
 - The tile's views read hold at SS at the tiles' outputs late by the early-late spread at SS (up to 21.6 ps, on `scan_out`), since the slow view keeps the latest arrival for setup; flat timing covers those paths and passes (runs/views-2.rst, doc/integration.rst).
 - `make signoff` from a clean checkout has not finished (runs/make_signoff-1.rst). It now builds in the order that made the signed-off databases. Its length is set by three parts at eight threads:
   - the tile's detailed routing, 3 h 12 min to 4 h 17 min, of which about 2 h go to iterations 4 to 10 on 33 to 0 markers, almost on one thread;
