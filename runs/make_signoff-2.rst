@@ -51,4 +51,7 @@ The tree step stopped twice before it ran through:
   not set in the tree step, and the stage stopped on the missing variable. Commit 7ca3ada writes the reach
   out, and the step then took 12 minutes.
 
-The top's global routing started at 20:59 UTC.
+Its global routing took 33 minutes and ended with 541 tracks of overflow, left to detailed routing as in
+the earlier builds. On the global routes setup reads -84.5 ps at SS (TNS -707.3 ps) and hold -22.6 ps at SS
+and -42.9 ps at FF, against -75.7 ps of setup, -63.4 ps of hold at FF and 473 tracks of overflow in the
+previous clean-checkout top. Detailed routing started at 21:32 UTC.
