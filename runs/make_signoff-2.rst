@@ -21,8 +21,9 @@ placement              +73.4 / +6.6 ps     14 min
 tree step              +49.1 / +7.8 ps     22 min
 =====================  ==================  ==================
 
-These are the figures of ``bcu_tile place 3`` and ``cts 3``. Its routing, ECO stage and finish started at
-20:10 UTC.
+These are the figures of ``bcu_tile place 3`` and ``cts 3``. Its routing, ECO stage and finish took 3 h 48 min (20:10 to 23:59
+UTC), and its routed checks read the signed-off tile's figures: +43.0 ps of setup and +17.8 ps of hold at SS,
++8.4 ps of hold at FF. Its views were written at 00:01 UTC.
 
 Top
 ---
@@ -55,3 +56,15 @@ Its global routing took 33 minutes and ended with 541 tracks of overflow, left t
 the earlier builds. On the global routes setup reads -84.5 ps at SS (TNS -707.3 ps) and hold -22.6 ps at SS
 and -42.9 ps at FF, against -75.7 ps of setup, -63.4 ps of hold at FF and 473 tracks of overflow in the
 previous clean-checkout top. Detailed routing started at 21:32 UTC.
+Detailed routing ended clean in five iterations (18,142, 1,493, 704, 5 and 0 markers) at 23:35 UTC, 2 h 3 min
+at seven threads.
+
+ECO rounds
+----------
+
+The rounds started at 00:01 UTC on the routed tile's views, at 14 threads, with the Makefile's chain of
+commit 7ca3ada. The first round read -110.8 ps of setup (TNS -1,511.7 ps) and -24.5 ps of hold at SS and
+-31.8 ps of hold at FF on the extracted wires, against -99.1, -37.2 and -32.8 ps in the previous
+clean-checkout top. Its repair left 3,343 nets to route again, and it was in detailed routing when this record
+was written. The rounds, the top's finish, its sign-off, the final check and flat timing have not run yet.
+
