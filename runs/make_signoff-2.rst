@@ -65,6 +65,7 @@ ECO rounds
 The rounds started at 00:01 UTC on the routed tile's views, at 14 threads, with the Makefile's chain of
 commit 7ca3ada. The first round read -110.8 ps of setup (TNS -1,511.7 ps) and -24.5 ps of hold at SS and
 -31.8 ps of hold at FF on the extracted wires, against -99.1, -37.2 and -32.8 ps in the previous
-clean-checkout top. Its repair left 3,343 nets to route again, and it was in detailed routing when this record
-was written. The rounds, the top's finish, its sign-off, the final check and flat timing have not run yet.
+clean-checkout top. Its repair left 3,343 nets to route again, which routed to 0 markers. On the new extraction it ends at
+-98.0 ps of setup (TNS -1,162.1 ps) and +5.7 ps of hold at SS and -6.3 ps of hold at FF, in about 70 minutes.
+The later rounds, the top's finish, its sign-off, the final check and flat timing have not run yet.
 
