@@ -33,7 +33,6 @@ check = SIGNOFF_MODE=$(3) CHECK_DESIGN=$(call results,$(1))/$(2) CHECK_TREE=$(if
 	RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check_$(basename $(2))_$(3)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-route tile-final tile-views tile-write-views tile-picture
-.PHONY: tile-copy-views tile-from-release tile-release
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-check-cts top-check-final top-route top-final top-views top-write-views top-picture top-write-picture tile-place-views tile-cts-views test
 
 # The hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode,
@@ -90,10 +89,6 @@ tile-write-views:
 	$(call tile_view,slow)
 	$(call tile_view,fast)
 	$(call tile_view,typical)
-	$(MAKE) --no-print-directory tile-copy-views
-
-# The tile's final views from its results folder into build/views, where the top reads them
-tile-copy-views:
 	mkdir -p $(BUILD)/views
 	cp $(call results,bcu_tile)/bcu_tile_slow.lib $(BUILD)/views/bcu_tile_ss.lib
 	cp $(call results,bcu_tile)/bcu_tile_fast.lib $(BUILD)/views/bcu_tile_ff.lib
@@ -129,16 +124,6 @@ tile-place-views:
 
 tile-cts-views:
 	$(call estimated_views,4_cts)
-
-# The routed tile from its release (release/bcu_tile, scripts/tile_release.py) in place of its build, only
-# while the release's fingerprint of the tile's inputs equals this checkout's
-tile-from-release:
-	python3 scripts/tile_release.py unpack
-	$(MAKE) --no-print-directory tile-copy-views
-
-# A new release from the tile's finished build; COMMIT names the commit whose checkout built it
-tile-release:
-	python3 scripts/tile_release.py pack $(COMMIT)
 
 # Top
 top-synth:

@@ -5,8 +5,6 @@
 #
 #   bash scripts/build_levels.sh          run every step whose output is missing, so that a build stopped
 #                                         part-way goes on from the last stage that it finished
-#   TILE_BUILD=1 bash scripts/build_levels.sh
-#                                         build the tile too where its release matches
 #
 # A step is skipped when its output exists. The flow's stage rules list the Liberty files, the tile's views
 # among them, so once the tile's views change the top's stages run by the flow's do- targets, which have no
@@ -53,24 +51,6 @@ lanes() {
   wait "$pb" || rc=1
   return $rc
 }
-
-# The routed tile from its release, while the release's fingerprint of the tile's inputs equals this
-# checkout's (scripts/tile_release.py), unless TILE_BUILD=1 asks for the tile's own build. The top then runs
-# alone, on the routed tile's views from its synthesis on.
-if [ "${TILE_BUILD:-0}" != 1 ] && [ ! -e "$tile/6_final.odb" ] && python3 scripts/tile_release.py check; then
-  step "$log/tile_views.done" tile_from_release \
-    sh -c "$make_ --no-print-directory tile-from-release && touch $log/tile_views.done"
-  step "$top/3_place.odb" top_place $make_ --no-print-directory top-place
-  step "$top/4_cts.odb" top_cts sh -c "$make_ --no-print-directory top-orfs-do-cts && \
-    $make_ --no-print-directory top-check-cts"
-  step "$top/5_1_grt.odb" top_grt $make_ --no-print-directory "$PWD/$top/5_1_grt.odb"
-  step "$top/5_3_fillcell.odb" top_droute $make_ --no-print-directory top-orfs-do-5_2_route top-orfs-do-5_3_fillcell
-  step "$top/5_route.odb" top_eco $make_ --no-print-directory "$PWD/$top/5_route.odb"
-  step "$top/6_final.gds" top_finish sh -c "$make_ --no-print-directory top-orfs-do-finish && \
-    $make_ --no-print-directory top-orfs-do-gds && $make_ --no-print-directory top-check-final"
-  note "both levels built, the tile from its release"
-  exit 0
-fi
 
 # The tile through placement, and its estimated views from there
 step "$tile/3_place.odb" tile_place $make_ --no-print-directory tile-place

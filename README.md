@@ -6,7 +6,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green, the spine's data, clocks, resets and scan on the north edge and the ring on the short edges), from runs/bcu_tile-route-2.rst. `make tile-picture` draws it again. The routed top of the third pass after its fifth ECO round (807.2 by 187.2 um: the 16 tiles and four SRAMs with their names, the spine with its input and output stages at the west and east ends, pins in green and the clock trunks' wires in red) is in runs/pictures/bcu_top_route.png, from runs/bcu_top-route-8.rst; `make top-write-picture` draws it again.
 
-**Status: the top's RTL changed at commit 0513fa0, and the top has no layout of the current RTL yet, so the top level is not signed off; the tile is unchanged and stays signed off.** The change closes a reset defect: a write that entered at the first or second ring edge after `ring_rst_n` fell was still performed, at the entry node or at tile 0. The entry node now takes the ring reset synchronizer's output, and the bench's new `ring_reset_entry` run fails before the change and passes after it (runs/bench-5.rst). The top is being rebuilt from the current RTL (runs/make_signoff-3.rst): its global routing stage now repairs timing on the global routes (commit fe7cb45), so that the routed top started its ECO rounds at -0.0 ps of setup at SS and -8.7 ps of hold at FF, where the previous rebuild read -110.8 ps and -31.8 ps (runs/make_signoff-2.rst). The routed tile is kept as a release in `release/bcu_tile` (commit 0e345cb, `scripts/tile_release.py`), which a build takes in place of the tile's four hours while the fingerprint of the tile's inputs matches. Everything below about the top's layout, sign-off and flat timing belongs to the RTL before the change, frozen at commit 826c943: the tile and that top each passed sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv), and the project's flat timing of the whole unit passed. The top of the third pass is routed clean on the signed-off tile through six ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst, runs/bcu_top-route-9.rst), and its whole sign-off run (runs/bcu_top-signoff-6.txt, flow of commit b75bbb4) passes every check, with the tiles timed by their Liberty views. The sixth round mended the last flat-timing miss (hold at FF from the tiles' result outputs), which the views had hidden because `write_timing_model` writes clock-to-output arcs from the latest arrival; the fast view now takes the earliest (runs/views-2.rst). `signoff run --release` passes at both levels on these signed-off databases (runs/bcu_tile-release-probe-1.txt, runs/bcu_top-release-probe-1.txt). These runs are not a release, because the databases come from the working build. `make signoff` from a clean checkout has not finished (runs/make_signoff-1.rst): with the tile's build it took about 14 to 16 h, more than a session. Release 1.0 is not made (below). Each figure names its run and commit.
+**Status: the top's RTL changed at commit 0513fa0, and the top has no layout of the current RTL yet, so the top level is not signed off; the tile is unchanged and stays signed off.** The change closes a reset defect: a write that entered at the first or second ring edge after `ring_rst_n` fell was still performed, at the entry node or at tile 0. The entry node now takes the ring reset synchronizer's output, and the bench's new `ring_reset_entry` run fails before the change and passes after it (runs/bench-5.rst). The top is being rebuilt from the current RTL (runs/make_signoff-3.rst): its global routing stage now repairs timing on the global routes (commit fe7cb45), so that the routed top started its ECO rounds at -0.0 ps of setup at SS and -8.7 ps of hold at FF, where the previous rebuild read -110.8 ps and -31.8 ps (runs/make_signoff-2.rst). Everything below about the top's layout, sign-off and flat timing belongs to the RTL before the change, frozen at commit 826c943: the tile and that top each passed sign-off whole (SIGNOFF PASS, figures in runs/signoff.csv), and the project's flat timing of the whole unit passed. The top of the third pass is routed clean on the signed-off tile through six ECO rounds in the flow's mode, a shift-mode round and an SLVT swap of two drivers (runs/bcu_top-route-7.rst, runs/bcu_top-route-8.rst, runs/bcu_top-route-9.rst), and its whole sign-off run (runs/bcu_top-signoff-6.txt, flow of commit b75bbb4) passes every check, with the tiles timed by their Liberty views. The sixth round mended the last flat-timing miss (hold at FF from the tiles' result outputs), which the views had hidden because `write_timing_model` writes clock-to-output arcs from the latest arrival; the fast view now takes the earliest (runs/views-2.rst). `signoff run --release` passes at both levels on these signed-off databases (runs/bcu_tile-release-probe-1.txt, runs/bcu_top-release-probe-1.txt). These runs are not a release, because the databases come from the working build. `make signoff` from a clean checkout has not finished (runs/make_signoff-1.rst): with the tile's build it took about 14 to 16 h, more than a session. Release 1.0 is not made (below). Each figure names its run and commit.
 
 ## Targets and results
 
@@ -76,7 +76,6 @@ Release 1.0 is not made. A release needs SIGNOFF PASS at both levels from one `m
 | `flow/` | SDC by mode and the ORFS hook scripts of each level, shared procedures in `flow/common`, the floorplan check in `flow/checks` |
 | `signoff/` | the sign-off configurations and the specification's locked limits |
 | `runs/` | the record of each run that decided something, and the layout pictures |
-| `release/bcu_tile/` | the routed tile's release, generated by `scripts/tile_release.py` with the fingerprint of its inputs (MANIFEST.json) |
 
 ## Tools
 
@@ -91,13 +90,12 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make handoff-write` | the hand-off folders from the final databases and views as they stand, without running their stages |
 | `make tile-place`, `make tile-check` | the tile from RTL to detailed placement, and its checks in both modes |
 | `make tile-final`, `make tile-views` | the tile through clock tree, routing, the ECO stage and GDS, then its LEF, Liberty at SS, FF and TT (one session a corner), netlist, SPEF and SDC in `build/views` |
-| `make tile-from-release`, `make tile-release COMMIT=...` | the routed tile and its views from `release/bcu_tile` in place of its build, only while the release's fingerprint of the tile's inputs (its RTL, `flow/bcu_tile`, `flow/common`, the Makefile up to the top's rules, the installed flow's scripts and the tools' versions) equals the checkout's; or a new release from the tile's finished build (`scripts/tile_release.py`) |
 | `make tile-place-views`, `make tile-cts-views` | estimated LEF and Liberty of the placed tile or of its tree step (one session a corner, no driver or load on the inputs), for starting the top before the tile is routed |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top with the tile as a hardened block, from synthesis to placement, clock trees, routing (its own global routing stage with the clock balance and a timing repair in two passes on the global routes, then the flow's detailed routing), an ECO round in the flow's mode (the tile's final abstract, clock-pin slew, the clock balance and the slow and long wires split where they are routed, then slew, setup and hold repaired on the extraction), a shift-mode round, the tile master and an SLVT swap of the last slow drivers, and GDS. The ECO edits of the layouts before the ring entry change lie in `flow/bcu_top/eco_5a58a1d`, outside the build; they run at commit 5a58a1d |
 | `make top-write-views`, `make top-write-picture` | the top's views, or its layout picture, from its final database as it stands, without running its stages again |
 | `make final-check-tile`, `make final-check-top`, `make flat-timing` | the project's own checks of a level's final database (SLVT share, utilization, clock skew, insertion and slew, accumulate loop slack) and the flat timing of the whole unit |
 | `make hold-classes` | the hold buffers of the top's tree step counted by the class of their endpoints (scan inputs, SRAM, tile and port inputs, functional D pins) |
-| `make signoff` | rebuilds both levels from empty folders to GDS (`scripts/build_levels.sh`). Where the tile's release matches the checkout, the tile comes from it and the top is built alone on its views; otherwise, or with `TILE_BUILD=1`, the top is built on the tile's estimated views up to its detailed routing, beside the tile's routing, then its ECO rounds run on the routed tile's views. It then runs `signoff run` on the tile and the top and the project's own scripts, and fails at the end if any of them failed |
+| `make signoff` | rebuilds both levels from empty folders to GDS, in the order that built the signed-off databases (`scripts/build_levels.sh`: the top on the tile's estimated views up to its detailed routing, beside the tile's routing, then its ECO rounds on the routed tile's views). It then runs `signoff run` on the tile and the top and the project's own scripts, and fails at the end if any of them failed |
 | `make signoff-continue` | the same, but it does not clear the folders. It picks up a build that stopped at its first missing stage; the stages that it skips are not run again |
 | `scripts/four_state.sh`, `scripts/scan_shift.sh` | the four-state reset simulation (Icarus) and the scan shift simulation of every chain at gate level |
 | `scripts/mutant_proof.sh` | the proof that the surviving top mutant is equivalent in the functional mode, and the same proof on a known-bad spine port, which must fail (SymbiYosys, in CI and in `make signoff`) |
