@@ -229,8 +229,9 @@ if {$corner eq "slow" && $mode eq "func" && [info exists ::env(LOOP_REGISTERS)]}
 # The reset hold-offs. Each reset's fall reaches the ports and the ring's entry node through its
 # synchronizers' asynchronous clear, which OpenSTA traces only when told to. The arrival counts from the pin,
 # whose input delay is 0, and is judged against the SDC's 1 ns bound on the reset wires: the output ports'
-# budgets would make the bound's own slack meaningless there.
-if {$corner eq "slow" && $mode eq "func" && [llength [get_ports -quiet ring_rst_n]]} {
+# budgets would make the bound's own slack meaningless there. The synchronizers and the entry node are the
+# top's; the tile's ring_rst_n port is a reset tree's output, with no synchronizer behind it.
+if {$corner eq "slow" && $mode eq "func" && $::env(DESIGN_NAME) eq "bcu_top"} {
     set hold_off_bound [expr {[info exists ::env(HOLD_OFF_BOUND)] ? $::env(HOLD_OFF_BOUND) : 1000.0}]
     set ::sta_preset_clear_arcs_enabled 1
     foreach {reset groups} {
