@@ -170,8 +170,18 @@ $(call results,bcu_top)/5_4_eco_flow.odb: $(call results,bcu_top)/5_3_fillcell.o
 	export ECO_PRE_GRT_TCL=$(CURDIR)/flow/bcu_top/eco_pre_grt.tcl ECO_CLOCK_BALANCE=1; \
 	$(call eco,bcu_top,flow,5_3_fillcell,5_4_eco_flow,repair_design,flow/bcu_top/eco_split.tcl,ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 SLEW_MARGIN=10 ECO_WIRE_SPLIT_DELAY=35 ECO_SIGNAL_WIRE_RC='slow 4.78448e-02 1.87271e-01')
 
-$(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_flow.odb
-	$(call eco,bcu_top,shift,5_4_eco_flow,5_4_eco_shift)
+# The second round, in the flow's mode on the first round's routed database, changes no clock net. The first
+# round repaired hold to +8.0 ps on its estimates, but its clock balance and clock-pin slew copies rebuilt
+# clock leaves whose routed wires then made the capture clocks later than estimated: hold read -21.0 ps at FF
+# and -11.8 ps at SS on its extraction (output_pipeline.beat from the tiles' result outputs, on leaves behind
+# new clock_rebalance buffers), and four pins behind its slew splits stood 4 to 48 ps over the 320 ps slew
+# limit at SS (runs/make_signoff-3.rst). Here every clock net keeps its extracted wires, the slew and wire
+# splits run again on the routed wires, and the hold margin is 12 ps.
+$(call results,bcu_top)/5_4_eco_hold.odb: $(call results,bcu_top)/5_4_eco_flow.odb
+	$(call eco,bcu_top,flow,5_4_eco_flow,5_4_eco_hold,repair_design,flow/bcu_top/eco_split.tcl,ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 SLEW_MARGIN=10 ECO_WIRE_SPLIT_DELAY=35 ECO_SIGNAL_WIRE_RC='slow 4.78448e-02 1.87271e-01')
+
+$(call results,bcu_top)/5_4_eco_shift.odb: $(call results,bcu_top)/5_4_eco_hold.odb
+	$(call eco,bcu_top,shift,5_4_eco_hold,5_4_eco_shift)
 
 # The tile instances then take a master read from the tile's final LEF, in place of the estimated one that
 # the first round brought up to it (tile_master.tcl), for sign-off's macros check.
