@@ -93,6 +93,33 @@ proc eco_recreate_net {net} {
     return $copy
 }
 
+# The nets named in a router's marker report (srcs: net:NAME), supply nets left out, and the markers' count
+proc eco_marker_nets {report} {
+    set nets {}
+    set markers 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [split [string trim $sources]] {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            dict set nets $name $net
+        }
+    }
+    close $channel
+    return [list $markers [dict values $nets]]
+}
+
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 # A round with ECO_REPAIR_DESIGN = 1 repairs slew, capacitance and fanout first, on the extracted wires
@@ -272,6 +299,9 @@ if {$repair && !$resume} {
     # for looking into them, and they are named here and routed once more from global routing.
     orfs_write_db $::env(RESULTS_DIR)/${stem}_routed.odb
 }
+# The marker report of the last detailed routing: this session's, or on a resumed round the one that the
+# routed database came with
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 if {$repair} {
     # The unrouted nets of the second round were the clock-pin slew repair's new leaf nets, made before the
     # incremental global routing started, which then left them out even once a pin was connected again. Made
@@ -283,10 +313,51 @@ if {$repair} {
             eco_recreate_net $net
         }
         global_route -end_incremental -allow_congestion
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_unrouted.rpt -verbose 1
+        set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_unrouted.rpt
+        detailed_route -output_drc $drc_report -verbose 1
         if {[llength [eco_unrouted_nets]] > 0} {
             error "ECO: [llength [eco_unrouted_nets]] nets are still unrouted"
         }
+    }
+    # Markers that the router left. The top's second round ended at 288 markers (231 shorts, most on M2),
+    # unchanged through its last 60 iterations, after two restarts on pins without access points
+    # (runs/make_signoff-3.rst). The nets in them lose their wires and are routed again from incremental
+    # global routing, up to twice; markers left after that stop the round.
+    for {set pass 1} {1} {incr pass} {
+        if {![file exists $drc_report]} {
+            error "ECO: no marker report $drc_report of the last detailed routing"
+        }
+        lassign [eco_marker_nets $drc_report] markers nets
+        if {$markers == 0} {
+            puts "ECO: no marker left by the detailed routing ([file tail $drc_report])"
+            break
+        }
+        if {$pass > 2 || [llength $nets] == 0} {
+            error "ECO: $markers markers left by the detailed routing ([file tail $drc_report])"
+        }
+        puts "ECO: $markers markers left by the detailed routing ([file tail $drc_report]) on [llength $nets] signal nets, which are routed again"
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            # Either end can be dont_touch, as the static trees' repeaters are (ODB-0370 on disconnecting)
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm ne ""} {
+                set inst [$iterm getInst]
+                set dont_touch [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+                $net setDoNotTouch 0
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $net
+                $net setDoNotTouch [lindex $dont_touch 0]
+                $inst setDoNotTouch [lindex $dont_touch 1]
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_markers$pass.rpt
+        detailed_route -output_drc $drc_report -verbose 1
+        orfs_write_db $::env(RESULTS_DIR)/${stem}_routed.odb
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
