@@ -82,6 +82,22 @@ bcu_top eco 17    ECO         -50.9 *   -518.5 *  -1.7 *     0            n/a  n
 bcu_top eco 18    ECO         -56.0 *   -519.3 *  -3.2 *     0            n/a  n/a        make_signoff-1.rst
 bcu_top eco 19    ECO         -34.0 *   -92.4 *   -3.2 *     0            n/a  n/a        make_signoff-1.rst
 bcu_top eco 20    shift ECO   +773.8 *  0 *       +3.1 *     n/a          n/a  n/a        make_signoff-1.rst
+bcu_tile place 6  placement   +73.4     0         +6.6       0.194        n/a  3,133 um2  make_signoff-2.rst
+bcu_tile cts 5    clock tree  +49.1     0         +7.8       n/a          n/a  n/a        make_signoff-2.rst
+bcu_top place 14  placement   +122.2    n/a       -12.9      n/a          n/a  n/a        make_signoff-2.rst
+bcu_top cts 10    clock tree  -7.3      n/a       +4.5       n/a          n/a  n/a        make_signoff-2.rst
+bcu_top grt 9     global rt.  -84.5 *   -707.3 *  -42.9 *    541          n/a  n/a        make_signoff-2.rst
+bcu_top route 5   routed      n/a       n/a       n/a        0            n/a  n/a        make_signoff-2.rst
+bcu_top eco 21    ECO         -98.0 *   -1,162 *  -6.3 *     0            n/a  n/a        make_signoff-2.rst
+bcu_tile route 4  routed      +43.0     0         +8.4       0            0    3,370 um2  bcu_tile-signoff-5.txt
+bcu_top grt 10    global rt.  +14.9 *   0 *       -2.9 *     130          n/a  n/a        make_signoff-3.rst
+bcu_top route 6   routed      n/a       n/a       n/a        0            n/a  n/a        make_signoff-3.rst
+bcu_top eco 22    ECO         +20.5 *   0 *       -21.0 *    0            n/a  n/a        make_signoff-3.rst
+bcu_top eco 23    shift ECO   n/a       n/a       +4.2 *     0            n/a  n/a        make_signoff-3.rst
+bcu_top eco 24    ECO         +22.8 *   0 *       +6.5 *     288          n/a  n/a        make_signoff-3.rst
+bcu_top eco 25    ECO         +27.0 *   0 *       +6.5 *     0            n/a  n/a        make_signoff-3.rst
+bcu_top eco 26    shift ECO   +716.4 *  0 *       +8.9 *     0            n/a  n/a        make_signoff-3.rst
+bcu_top final 9   routed      +23.7     0         +6.5       0            0    6,425 um2  bcu_top-signoff-7.txt
 ================  ==========  ========  ========  =========  ===========  ===  =========  ====================
 
 Figures marked @ are sign-off's slack check on the tile views with the inputs' 5 fF still in (runs/views-1.rst),
@@ -91,7 +107,7 @@ extraction or on global routes, not by sign-off; in the shift ECO row they are t
 ECO rows 6 and 8 the worst setup endpoint is the path that only the test mode opens; the worst functional
 endpoint reads -46.7 ps in row 6 and +14.4 ps in row 8. In the top's routed and ECO rows, the Overflow column gives
 the detailed router's last marker count, and DRC is left to sign-off. The top's figures up to placement run 7 rest on estimated views of the placed tile, and every top figure rests
-on the SRAM's typical-only view, so they are estimates. The rows that name make_signoff-1.rst come from the clean-checkout `make signoff` runs: the first (commit bb21d36) up to the top's detailed placement, the second (commit 99b5d32) as far as it got. Their tile rows match the tile's place 3, cts 3 and route 2 rows: the rebuilt tile's final database is byte-identical to the signed-off one, so route 3 carries route 2's sign-off figures. The top's route 4 was not timed before its ECO rounds. Its ECO rounds are eco 15 to 20 (the five flow-mode rounds and the shift round that `make signoff-continue` ran at 14 threads). Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
+on the SRAM's typical-only view, so they are estimates. The rows that name make_signoff-1.rst come from the clean-checkout `make signoff` runs: the first (commit bb21d36) up to the top's detailed placement, the second (commit 99b5d32) as far as it got. Their tile rows match the tile's place 3, cts 3 and route 2 rows: the rebuilt tile's final database is byte-identical to the signed-off one, so route 3 carries route 2's sign-off figures. The top's route 4 was not timed before its ECO rounds. Its ECO rounds are eco 15 to 20 (the five flow-mode rounds and the shift round that `make signoff-continue` ran at 14 threads). The rows that name make_signoff-2.rst and make_signoff-3.rst are the two rebuilds on the ring entry change, in clean clones. Their top placement and tree rows are the project's checks of the functional mode; the tile's route 4 is the tile of run 3 with its sign-off's figures. Eco 22 is run 3's first round in the flow's mode, eco 23 the shift round on it, which the second round in the flow's mode then replaced. Eco 24 is that second round, whose routing stopped at 288 markers, and eco 25 the same round taken up again with the marked nets routed once more. Eco 26 is the shift round on eco 25, and final 9 the finished top after it, signed off. Other records: size.rst (cell counts and the tile count), bcu_tile-ir-1.rst (the tile's drop),
 flow-checks-1.rst (the flow's checks seen to fail on bad inputs), floorplan-check-1.rst (the floorplan check),
 four_state-1.rst (the four-state reset simulation), four_state-2.rst (the same simulation catching an unreset STATUS.const_error that the bench sees from one seed only), scan_shift-1.rst and scan_shift-2.rst (the scan shift
 simulation, on the placed top and after the top's clock tree run 6), bench-1.rst
