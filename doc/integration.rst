@@ -325,9 +325,9 @@ whole unit (``slot[12].tile/term_factor[6]``, the worst before that round, read 
 and no tile input was among flat timing's ten worst boundary paths). With the corrected views the same top's
 sign-off read hold -4.4 ps at FF on ``slot[5].port.result[15]``, where
 flat timing read -3.5 ps and the earlier views +8.2 ps, so that the views now agree with flat timing at the
-tiles' outputs within 1 ps on that path, on the safe side (runs/views-2.rst). The sixth ECO round repaired
-the top on these views; on its final top, flat timing reads hold +3.6 ps at FF and +9.0 ps at SS, with the
-worst path across a tile boundary at +7.0 ps at FF (runs/bcu_top-route-9.rst).
+tiles' outputs within 1 ps on that path, on the safe side (runs/views-2.rst). The top's ECO rounds repair
+on these views; on the final top of the current RTL, flat timing reads hold +6.5 ps at FF and +14.7 ps at
+SS, with the worst path across a tile boundary at +10.1 ps at FF (runs/bcu_top-signoff-7.txt).
 
 Each mode's SDC is written by ``write_sdc`` (``flow/common/mode_sdc.tcl``) after the level's own SDC has
 been read in that mode on the final database and its parasitics at SS, so its port delays are the numbers
@@ -389,12 +389,13 @@ The chip team's real memory, with its own views at SS and FF, replaces all of th
 Not checked
 -----------
 
-* The top passes sign-off whole on its final database (runs/bcu_top-signoff-6.txt), and flat timing of the
-  whole unit passes in both modes at SS and FF (runs/bcu_top-route-9.rst); hold at SS at the tiles' outputs
+* The top passes sign-off whole on its final database (runs/bcu_top-signoff-7.txt), and flat timing of the
+  whole unit passes in both modes at SS and FF (the same record); hold at SS at the tiles' outputs
   is judged only flat, since the SS view keeps the latest clock-to-output arrival (above, under Timing views).
-* ``make signoff`` has not run from a clean checkout; the final databases come from the build of this pass.
+* ``make signoff`` has not run as one command on one commit. The final databases come from run 3 in a clean
+  clone, whose steps ran as separate jobs over two sessions while the flow changed (runs/make_signoff-3.rst).
 * Sign-off's DRC on the final top ran on 308 of the die's 1,539 windows and found no violation outside
-  the 19 rules that stock blocks break too (172,125 markers there, not judged); the SRAMs are black boxes
+  the 19 rules that stock blocks break too (172,563 markers there, not judged); the SRAMs are black boxes
   with no layout. The tile's DRC ran on 36 of its 70 windows.
 * The drop was analysed at an assumed bump array, and current density was not judged.
 * Power is the typical corner's with the workload's activity, without glitches. No power at SS was
