@@ -208,3 +208,8 @@ from the clone first, so its lock check compared them. Results (runs/bcu_top-sig
 The tile's make signoff steps had passed in the same clone before (runs/bcu_tile-signoff-5.txt). So every
 step of make signoff passed in run 3, but as separate shell jobs over two sessions, with the flow changed
 while it ran. It is not a run of ``make signoff`` as one command on one commit.
+
+Afterwards, ``signoff run --release`` ran at both levels on these databases in the clone, at seven jobs each
+side by side: the tile passed with 28 checks and the top with 30, lock and record among them
+(runs/bcu_tile-release-probe-2.txt, runs/bcu_top-release-probe-2.txt). They make no release, since run 3 is
+not a ``make signoff`` of one commit.

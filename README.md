@@ -61,7 +61,7 @@ Commits name the flow or RTL that a run used; a figure from a second-pass databa
 
 Release 1.0 is not made. A release needs SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout of the release commit, followed by `signoff run --release` at both levels.
 
-- **Release bars.** `signoff run --release` passed at both levels on the signed-off databases of the RTL before the ring entry change: the tile with 28 checks passed, the top with 30 (runs/bcu_tile-release-probe-1.txt, runs/bcu_top-release-probe-1.txt). Those databases came from the working build, not from a clean checkout, so these runs only showed that sign-off had no further release bar left open.
+- **Release bars.** `signoff run --release` passes at both levels on run 3's signed-off databases in its clean clone: the tile with 28 checks passed, the top with 30, lock and record among them (runs/bcu_tile-release-probe-2.txt, runs/bcu_top-release-probe-2.txt). Those databases come from run 3's separate jobs, not from one `make signoff` of the release commit, so these runs only show that sign-off has no further release bar left open on them.
 - **The clean-checkout runs.** The first two `make signoff` runs on a clean checkout (commits bb21d36 and 99b5d32, on the RTL before the ring entry change) did not finish; runs/make_signoff-1.rst records them. Run 2 (runs/make_signoff-2.rst) rebuilt both levels of the current RTL in a clean clone and was lost with its machine during the top's ECO rounds. Run 3 (runs/make_signoff-3.rst) built both levels from empty folders in a clean clone of 5a58a1d, which took the later flow commits as they landed (fe7cb45, 545abfb, 4177f7e, a35aeef, dd9e915), and every step of `make signoff` passed there: the tile's sign-off (27 passed) and its floorplan and final checks, the four-state simulation and both mutant proofs (runs/bcu_tile-signoff-5.txt), then the top's sign-off (29 passed), its final check, flat timing, its floorplan check and the scan shift simulation (runs/bcu_top-signoff-7.txt). The steps ran as separate shell jobs over two sessions, the chain of ECO rounds was changed while it ran, and one stale routed database had to be set aside and its stages run again, so run 3 is not a `make signoff` of one commit and makes no release.
 - **Why it runs across sessions.** Run 3's critical path took about 9 h 20 min at 7 to 14 threads, about 8 h without the second ECO round's router restarts and stuck markers, and a session is 8 h (signoff/pending, bcu_top_make_signoff). `make signoff-continue` picks a run up where it stopped.
 - **What a release would hand off** is what `make handoff` writes. For each level: GDS, abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the SDC of each mode and MANIFEST.rst. The integration notes are in doc/integration.rst and the interface in doc/interface.rst.
