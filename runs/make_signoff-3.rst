@@ -201,7 +201,12 @@ from the clone first, so its lock check compared them. Results (runs/bcu_top-sig
   +203.4 ps and hold +6.5 ps at FF. Shift mode: setup +716.4 ps and +851.9 ps, hold +14.7 ps and +6.5 ps. The
   worst hold path across a tile boundary reads +10.1 ps (shift mode at FF), and the worst flat setup path is
   the one that sign-off's views read at +23.7 ps (``out_ready`` to an output buffer's entry gate), which flat
-  timing reads 15.6 ps lower; the cause of that difference was not looked into. It took 37 minutes.
+  timing reads 15.6 ps lower. The two path reports differ only in the reference of ``out_ready``'s input
+  delay: the SDC counts port delays from the register clock pin at the mean arrival of the clock
+  (``at_mean_arrival``), and flat timing, which sees the tiles' registers too, takes
+  ``slot[9].tile/accumulate.accumulator[27]$_DFF_P_/CLK`` at 827.3 ps where sign-off takes
+  ``input_register.write_data[249]$_DFF_P_/CLK`` at 811.7 ps at SS; the cells, wires and capture clock of
+  the path read the same in both. It took 37 minutes.
 * ``make signoff-floorplan-top``: 144 passed, 0 failed. ``make signoff-scan-shift``: every chain of the tile
   and of the top shifts through at gate level (76 chains at the top).
 

@@ -25,7 +25,7 @@ The top's layout, timing, power and flat timing rows come from run 3's top of th
 | Tile drop | 1% of 3% | 0.20% (1.39 mV) | runs/bcu_tile-signoff-3.txt | 0ff5e51 |
 | Tile power | (workload) | 4.88 mW at TT | runs/signoff.csv | 0ff5e51 |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock, DRC with 0 violations outside the stock blocks' 19 rules, LVS, routing, clocks and the die-area goal among them) and 5 not applicable (frozen, antenna, rebuilt, faults, and record, since the run wrote runs/signoff.csv) | runs/bcu_top-signoff-7.txt | RTL 0513fa0, flow dd9e915 |
-| Core clock, setup at SS, top | WNS >= 0 | +23.7 ps at SS in the functional mode (+148.0 ps at TT, +213.9 ps at FF, +716.4 ps at SS in the shift mode), on the tiles' Liberty views; flat timing reads +8.1 ps on the same path | runs/bcu_top-signoff-7.txt | dd9e915 |
+| Core clock, setup at SS, top | WNS >= 0 | +23.7 ps at SS in the functional mode (+148.0 ps at TT, +213.9 ps at FF, +716.4 ps at SS in the shift mode), on the tiles' Liberty views; flat timing reads +8.1 ps on the same path, whose input delay it counts from a tile register's clock pin at the mean arrival, 15.6 ps later than sign-off's reference (runs/make_signoff-3.rst) | runs/bcu_top-signoff-7.txt | dd9e915 |
 | Hold at FF, top | WNS >= 0 | +6.5 ps at FF and +14.7 ps at SS in both modes, on the tile views with the tiles' own on-chip variation in their constraints and the earliest clock-to-output arrival in the fast view (runs/views-1.rst, runs/views-2.rst) | runs/bcu_top-signoff-7.txt | dd9e915 |
 | Top clock groups | within the 50 ps port-skew bar | sign-off's clocks check passes (16 of 16: port skew of clk 29.0 to 34.1 ps over the corners, clock-pin slew at every corner and mode) | runs/bcu_top-signoff-7.txt | dd9e915 |
 | Clock-pin slew, top | at most 60 ps at TT | 57.4 ps worst (clock-pin slew at TT); sign-off's clocks check passes | runs/bcu_top-signoff-7.txt | dd9e915 |
