@@ -133,7 +133,8 @@ round's report. The finish and the sign-off lane were stopped there.
 
 The ECO stage (``flow/common/eco.tcl``) now reads the marker report of its last detailed routing. The signal
 nets named in any marker lose their wires and are routed again from incremental global routing, at most
-twice. A round that still has markers after that stops. The round was taken up again from its routed
+twice. A round that still has markers after that stops; that stop has not fired in any run yet, so it has
+not been seen to work. The round was taken up again from its routed
 database (``ECO_RESUME=1``). The first try stopped on ODB-0370, because a net's first pin belonged to a
 dont_touch repeater of a static tree. The script now lifts the instance's dont_touch around the reconnection,
 as it already did for the net. On the second try it found the 288 markers on 340 signal nets and routed them
