@@ -6,7 +6,7 @@ Lagan-BCU is the RNS base-conversion unit of an FHE accelerator cluster (CKKS ke
 
 The routed tile of the third pass (93.15 by 62.1 um: cell outlines in blue, M4 wires in orange, M5 supply straps in red, signal pins in green, the spine's data, clocks, resets and scan on the north edge and the ring on the short edges), from runs/bcu_tile-route-2.rst. `make tile-picture` draws it again. The signed-off top of the current RTL (807.2 by 187.2 um: the 16 tiles and four SRAMs with their names, the spine with its input and output stages at the west and east ends, pins in green and the clock trunks' wires in red) is in runs/pictures/bcu_top_route.png, from run 3 of runs/make_signoff-3.rst; `make top-write-picture` draws it again.
 
-**Status: both levels of the current RTL are signed off (SIGNOFF PASS), and the project's flat timing of the whole unit passes on them.** The top's RTL changed at commit 0513fa0 to close a reset defect: a write that entered at the first or second ring edge after `ring_rst_n` fell was still performed, at the entry node or at tile 0. The entry node now takes the ring reset synchronizer's output, and the bench's `ring_reset_entry` run fails before the change and passes after it (runs/bench-5.rst). The tile's RTL is unchanged. Both levels were built again from empty folders in a clean clone (run 3, runs/make_signoff-3.rst): the tile is signed off again there with the figures of the earlier signed-off tile (SIGNOFF PASS, 27 passed, runs/bcu_tile-signoff-5.txt), and the new top passes its whole sign-off with the lock compared (SIGNOFF PASS, 29 passed, runs/bcu_top-signoff-7.txt). On that top the project's final check passes 34 of 34, with the reset hold-off items of the ring entry node, flat timing passes 85 of 85, the floorplan check 144 of 144, and every scan chain shifts through at gate level. The top closed in two ECO rounds in the flow's mode, a shift-mode round that found nothing to mend and no SLVT swap: its global routing stage now repairs timing on the global routes (commit fe7cb45), so the routed top started its ECO rounds at -0.0 ps of setup at SS and -8.7 ps of hold at FF. The second round, for hold, left 288 markers that its router could not clear, and the ECO stage now routes the marked nets once more (commit dd9e915). The steps of `make signoff` were run as separate shell jobs over two sessions while the flow changed, not as one command on one commit, and `make signoff` as one command takes more than a session (Open). Release 1.0 is not made (below). Each figure names its run and commit.
+**Status: both levels of the current RTL are signed off (SIGNOFF PASS), and the project's flat timing of the whole unit passes on them.** The top's RTL changed at commit 0513fa0 to close a reset defect: a write that entered at the first or second ring edge after `ring_rst_n` fell was still performed, at the entry node or at tile 0. The entry node now takes the ring reset synchronizer's output, and the bench's `ring_reset_entry` run fails before the change and passes after it (runs/bench-5.rst). The tile's RTL is unchanged. Both levels were built again from empty folders in a clean clone (run 3, runs/make_signoff-3.rst): the tile is signed off again there with the figures of the earlier signed-off tile (SIGNOFF PASS, 27 passed, runs/bcu_tile-signoff-5.txt), and the new top passes its whole sign-off with the lock compared (SIGNOFF PASS, 29 passed, runs/bcu_top-signoff-7.txt). On that top the project's final check passes 34 of 34, with the reset hold-off items of the ring entry node, flat timing passes 85 of 85, the floorplan check 144 of 144, and every scan chain shifts through at gate level. The top closed in two ECO rounds in the flow's mode, a shift-mode round that found nothing to mend, and an SLVT swap that found no pin to swap: its global routing stage now repairs timing on the global routes (commit fe7cb45), so the routed top started its ECO rounds at -0.0 ps of setup at SS and -8.7 ps of hold at FF. The second round, for hold, left 288 markers that its router could not clear, and the ECO stage now routes the marked nets once more (commit dd9e915). The steps of `make signoff` were run as separate shell jobs over two sessions while the flow changed, not as one command on one commit, and `make signoff` as one command takes more than a session (Open). Release 1.0 is not made (below). Each figure names its run and commit.
 
 ## Targets and results
 
@@ -122,6 +122,7 @@ One change has been made since, to the top only (commit 0513fa0): the ring's ent
   - the top's sign-off, 68 min at eight jobs, with flat timing (37 min) beside it.
 
   In all about 9 h 20 min, or about 8 h without the restarts and stuck markers, against a session of 8 h. For one session it would need an ECO routing that stays near the nets it changed (open, below) and a tile placement that spreads the ring's correction-word clock gates, where the tile's last markers gather. Until then, `make signoff-continue` carries the run over sessions, stage by stage.
+- `make signoff-continue` (`scripts/build_levels.sh`) skips a step whose output exists, even when a stage before it has been run again since. In run 3 a lane script with the same rule skipped the top's shift round and finished a routed database older than the second ECO round's new one; it was found from the times of the files, set aside and built again (runs/make_signoff-3.rst). A step is not redone when its inputs' content changes.
 - ECO routing time. A round's detailed routing goes over the whole die in its first two iterations (23 to 34 minutes each on the top), however few nets it changes, and a pin that loses its access points restarts it. In run 3's second round one routing stayed at 288 markers for its last 60 iterations; `flow/common/eco.tcl` now routes the nets in leftover markers once more, up to twice, and stops the round if markers remain. Sign-off's routing check on a database with those markers found no violation, and why is not settled (runs/make_signoff-3.rst). A trial that held the untouched nets as special wiring stalled at 289 markers, so it is not in the flow (runs/eco_route-1.rst).
 - The slew repair of three ECO rounds in a row met the limit on estimated wires and missed it on the routed ones; the fifth round's split of each slow wire where it is routed, and the SLVT swap after it, closed it (runs/bcu_top-route-8.rst).
 - The top's clock on routed wires. Clock nets detour round the spine's centre, so the groups spread once routed (55.3 ps in the third pass) and the ECO's balance lines them up again (18.3 ps, about 11 ps more latency). A tree whose trunk and branches avoid the congested centre is the open fix.
